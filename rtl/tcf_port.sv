@@ -117,6 +117,8 @@ module tcf_port #(
   logic        frame_toggle;
 
   // counters and events
+  logic [31:0] sdu_total;
+  logic [31:0] codeword_total;
   logic [15:0] range_count;
   logic [7:0]  short_count;
   logic [7:0]  long_count;
@@ -126,12 +128,26 @@ module tcf_port #(
   logic        short_seen;
 
   // port copy of the line reset, so the top synchronizer drives four loads and not every
-  // port's flush and clear logic. it moves both edges of a line reset one core_clk cycle later
-  always_ff @(posedge core_clk) begin
+  // port's flush and clear logic. it moves both edges of a line reset one core_clk cycle later.
+  // keep stops flat synthesis from merging the four port copies into one
+  (* keep *) always_ff @(posedge core_clk) begin
     if (core_reset) begin
       port_line_reset <= 1'b1;
     end else begin
       port_line_reset <= line_reset_core;
+    end
+  end
+
+  // read copies of the statistics counters, so that each counter's increment logic stays
+  // beside it and only a register-to-register path reaches the register block. a read
+  // returns the count one core_clk cycle old
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      sdu_count      <= '0;
+      codeword_count <= '0;
+    end else begin
+      sdu_count      <= sdu_total;
+      codeword_count <= codeword_total;
     end
   end
 
@@ -187,7 +203,7 @@ module tcf_port #(
     .queue_data   (queue_data),
     .header_write (header_write),
     .header_entry (header_entry),
-    .sdu_count    (sdu_count),
+    .sdu_count    (sdu_total),
     .drop_count   (drop_count),
     .drop_event   (sdu_drop_event)
   );
@@ -291,7 +307,7 @@ module tcf_port #(
     .align_empty      (align_empty),
     .codeword_written (codeword_written),
     .idle             (builder_idle),
-    .codeword_count   (codeword_count),
+    .codeword_count   (codeword_total),
     .range_count      (range_count),
     .short_count      (short_count),
     .range_toggle     (range_toggle),
