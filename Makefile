@@ -50,16 +50,6 @@ restart = @mkdir -p $(RESULTS); \
 all: place
 	$(MAKE) --no-print-directory placed-timing
 
-# test command of every landing: function, unit checks, the flow through global placement
-CI_RESULTS = $(WORK_HOME)/results/asap7/reghin_tcf/ci
-ci:
-	signoff run signoff/reghin_tcf.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/ci/function
-	bash tests/unit/run.sh
-	bash tests/four_state/run.sh
-	$(MAKE) --no-print-directory ci-flow FLOW_VARIANT=ci
-	signoff run signoff/reghin_tcf.toml --early $(CI_RESULTS)/3_3_place_gp.odb --out build/ci/early
-	@echo "ci: 5 passed, 0 failed"
-
 synth:
 	$(call restart,1_2_yosys.v,$(SYNTH_INPUTS),1_)
 	$(ORFS) synth
@@ -109,13 +99,6 @@ TRUNK_RESULTS ?= $(RESULTS)
 trunk-report:
 	$(SCRIPT_ENV) RESULTS_DIR=$(TRUNK_RESULTS) $(OPENROAD) scripts/trunk_report.tcl | tee $(REPORTS)/trunk_report.txt
 
-global-place: floorplan
-	$(call restart,3_3_place_gp.odb,$(PLACE_INPUTS),3_)
-	$(ORFS) $(RESULTS)/3_3_place_gp.odb
-
-ci-flow: global-place
-	$(MAKE) --no-print-directory checks STAGE=3_3_place_gp
-
 # project checks on a stage database
 STAGE ?= 3_place
 checks:
@@ -140,16 +123,6 @@ clean-flow:
 	rm -rf $(WORK_HOME)/results/asap7/reghin_tcf/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/reghin_tcf/$(FLOW_VARIANT) \
 		$(WORK_HOME)/objects/asap7/reghin_tcf/$(FLOW_VARIANT) $(WORK_HOME)/reports/asap7/reghin_tcf/$(FLOW_VARIANT)
 
-# hand-off views from the final database, each timing view from an openroad run of its own
-VIEWS = build/views
-views: gds
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
-	mkdir -p $(VIEWS)/constraints
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
-	cp $(RESULTS)/reghin_tcf.lef $(RESULTS)/reghin_tcf_slow.lib $(RESULTS)/reghin_tcf_fast.lib $(VIEWS)/
-	cp constraints/*.sdc $(VIEWS)/constraints/
-
 # whole sign-off from a clean checkout: every stage to the released layout, the views, the
 # project's own checks and signoff; the ECO stage joins once it has written a database
 signoff: views
@@ -158,3 +131,5 @@ signoff: views
 	bash tests/unit/run.sh
 	bash tests/four_state/run.sh
 	signoff run signoff/reghin_tcf.toml
+
+include mk/ci.mk mk/views.mk

@@ -1,7 +1,6 @@
-# outline at 52% of the synthesized area, signals up to M7
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 1.15
-export CORE_MARGIN = 2
+# fixed outline: 52% of the frozen RTL's synthesized area, aspect 1.149, 2 um margin
+export DIE_AREA = 0 0 160.034 183.439
+export CORE_AREA = 2.052 2.16 158.004 181.17
 export MAX_ROUTING_LAYER = M7
 
 # pins, scan flops, macros, fences and the power grid

@@ -47,6 +47,16 @@ expect {abs($utilization - 52.0) <= 3.0} [format "utilization %.1f%% is not abou
 expect {$aspect >= 1.0 && $aspect <= 1.3} [format "aspect %.3f is outside 1.0 to 1.3" $aspect]
 expect {$slvt_share <= 35.0} [format "SLVT share %.1f%% is above 35%%" $slvt_share]
 
+# fixed outline
+set die_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}]
+puts [format "die %.3f x %.3f um, %.1f um2" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $die_area]
+expect {$die_area <= 29400.0} [format "die area %.1f um2 is above 29,400 um2" $die_area]
+foreach {name figures} [list DIE_AREA [list $die_x0 $die_y0 $die_x1 $die_y1] CORE_AREA [list $core_x0 $core_y0 $core_x1 $core_y1]] {
+  foreach given $::env($name) actual $figures {
+    expect {abs($given - $actual) < 0.002} [format "%s is %s in the settings but %.3f %.3f %.3f %.3f in the database" $name $::env($name) {*}$figures]
+  }
+}
+
 # macro keep-outs: no row within a macro's halo
 set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 set boxes {}
