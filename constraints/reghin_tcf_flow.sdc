@@ -36,3 +36,6 @@ set_output_delay {*}$scan_shift_clock -min 0 -add_delay [get_ports scan_out*]
 
 source [file join $sdc_dir resets.sdc]
 source [file join $sdc_dir crossings.sdc]
+
+# repair target of the flow only
+set_max_fanout 24 [current_design]

@@ -11,3 +11,7 @@ export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 # pass-through flop out of its band
 export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+
+# design repair aims 20% inside the Liberty slew and capacitance limits
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20

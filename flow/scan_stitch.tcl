@@ -143,6 +143,33 @@ foreach domain $domains {
 }
 close $chain_file
 
+# port buffers on the scan ports, which were unconnected when the placer buffered the others
+set core [$block getCoreArea]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![regexp {^scan_(in|out)\[(\d+)\]$} $port -> direction index]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $block $port_buffer scan_${direction}_${index}_port_buffer]
+  set port_net [odb::dbNet_create $block scan_${direction}_${index}_port]
+  $bterm disconnect
+  $bterm connect $port_net
+  if {$direction eq "in"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set box [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - 1000, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 1000, ([$box yMin] + [$box yMax]) / 2))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # repair leaves scan_en alone because case analysis holds it, so its buffer
 # tree is built here: its slew would otherwise reach the clock multiplexers
 estimate_parasitics -placement

@@ -233,14 +233,15 @@ foreach entry $sram_clock_pins {
   }
 }
 
-# trunk wires at double width and spacing
+# trunk wires at three times the width and spacing, on M6 and M7 only. a wide M5 wire cannot
+# join its vias without a rect-only fault, and the deck takes only odd multiples of the width
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
-foreach layer_name {M5 M6 M7} {
+foreach layer_name {M6 M7} {
   set layer [$tech findLayer $layer_name]
-  lappend widths $layer_name [expr {2.0 * [$layer getWidth] / $dbu}]
-  lappend spacings $layer_name [expr {2.0 * [$layer getSpacing] / $dbu}]
+  lappend widths $layer_name [expr {3.0 * [$layer getWidth] / $dbu}]
+  lappend spacings $layer_name [expr {3.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name trunk_rule -width $widths -spacing $spacings
 set trunk_nets {}
@@ -278,5 +279,5 @@ puts "tree taps: $clock_tap_nets"
 # the tree builder skips a net that one of its own buffer types already drives, so the trunk uses BUFx16f
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set ::env(CTS_ARGS) [list -clk_nets [join $clock_tap_nets] -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_SL \
-  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 15 \
   -repair_clock_nets -apply_ndr none]
