@@ -199,6 +199,56 @@ puts [format "%-44s %9.1f %9.1f  %s" "line_clk insertion, worst of $line_count s
 puts [format "%-44s %9.1f %9.1f  %s" "line_clk skew (ps)" $line_skew $line_skew_limit [judge $line_skew $line_skew_limit]]
 puts ""
 
+# shift mode: scan_clk drives all three trees through the scan leg of their multiplexers.
+# OpenSTA passes no edge through a clock gate whose SE is held, so a sink's shift arrival is the
+# multiplexer output's arrival in shift mode plus the sink's functional arrival below it
+set shift_mean_limit 30.0
+set shift_skew_limit 100.0
+set shift_roots [dict create]
+set shift_sinks [dict create core_clk [concat {*}[dict values $core_sinks]] line_clk [dict get $line_sinks ungated]]
+lassign [collect_sinks [clock_root reg_clk]] reg_sinks
+dict set shift_sinks reg_clk [concat {*}[dict values $reg_sinks]]
+dict for {clock iterms} $shift_sinks {
+  set root [[clock_root $clock] getFirstOutput]
+  set root_pin [get_pins "[[$root getInst] getName]/Y"]
+  dict set shift_roots $clock $root_pin
+  set below {}
+  set functional_root [get_property $root_pin arrival_max_rise]
+  foreach iterm $iterms {
+    lappend below [expr {[arrival $iterm] - $functional_root}]
+  }
+  dict set shift_below $clock $below
+}
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_en]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_clk]
+set shift_low 1e9
+set shift_high -1e9
+set shift_means {}
+puts [format "%-16s %6s %8s %8s %8s  %s" "shift mode" sinks root min mean max]
+dict for {clock below} $shift_below {
+  set root [get_property [dict get $shift_roots $clock] arrival_max_rise]
+  set values {}
+  foreach value $below {
+    lappend values [expr {$root + $value}]
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  lappend shift_means $mean
+  set shift_low [expr {min($shift_low, $low)}]
+  set shift_high [expr {max($shift_high, $high)}]
+  puts [format "%-16s %6d %8.1f %8.1f %8.1f %8.1f" $clock [llength $values] $root $low $mean $high]
+}
+set shift_mean_spread [expr {[tcl::mathfunc::max {*}$shift_means] - [tcl::mathfunc::min {*}$shift_means]}]
+set shift_skew [expr {$shift_high - $shift_low}]
+puts ""
+puts [format "%-44s %9s %9s  %s" figure value limit result]
+puts [format "%-44s %9.1f %9.1f  %s" "shift mode, spread of the domain means (ps)" $shift_mean_spread $shift_mean_limit [judge $shift_mean_spread $shift_mean_limit]]
+puts [format "%-44s %9.1f %9.1f  %s" "shift mode, skew across all three trees (ps)" $shift_skew $shift_skew_limit [judge $shift_skew $shift_skew_limit]]
+puts ""
+
 if {$failures > 0} {
   puts "trunk report: $failures figures miss their limits"
   exit 1
