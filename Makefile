@@ -45,7 +45,7 @@ restart = @mkdir -p $(RESULTS); \
 	elif [ -f $(RESULTS)/$(1) ]; then echo "inputs of $(1) changed: restarting there"; rm -f $(RESULTS)/$(1); fi; \
 	echo "$$sum" > $$stamp
 
-.PHONY: all ci views signoff synth floorplan place cts route final gds eco trunk-report ci-flow checks cell-counts placed-timing placed-image routed-image clean-flow
+.PHONY: all ci views signoff synth floorplan place cts grt route final gds eco trunk-report ci-flow checks cell-counts placed-timing placed-image routed-image clean-flow
 
 all: place
 	$(MAKE) --no-print-directory placed-timing
@@ -69,9 +69,12 @@ cts:
 	$(call restart,4_1_cts.odb,$(CTS_INPUTS),4_)
 	@if [ ! -f $(RESULTS)/4_1_cts.odb ]; then $(ORFS) do-cts; fi
 
-route: cts
+# global route and its repair, where a run is judged before detailed routing starts
+grt: cts
 	$(call restart,5_1_grt.odb,$(ROUTE_INPUTS),5_)
 	@if [ ! -f $(RESULTS)/5_1_grt.odb ]; then rm -f $(RESULTS)/5_route.odb; $(ORFS) do-grt; fi
+
+route: grt
 	@if [ ! -f $(RESULTS)/5_route.odb ]; then $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; fi
 
 final: route
@@ -84,18 +87,18 @@ gds: final
 # timing repair on the routed database, written as a variant of its own
 ECO_RESULTS = $(WORK_HOME)/results/asap7/reghin_tcf/eco
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS))
-ECO_INPUTS = flow/eco.tcl $(RESULTS)/6_final.odb
+ECO_INPUTS = flow/eco.tcl flow/final.mk $(RESULTS)/6_final.odb
 eco: final
 	@mkdir -p $(ECO_RESULTS)
 	@sum=$$(cat $(ECO_INPUTS) | sha256sum | cut -c1-64); stamp=$(ECO_RESULTS)/6_1_fill.odb.inputs; \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$sum" = "$$(cat $$stamp 2>/dev/null)" ]; then \
 	echo "eco: inputs unchanged"; \
 	else rm -f $(ECO_RESULTS)/6_* $$stamp && \
-	$(ORFS_ECO) ECO_BASE_DIR=$(RESULTS) ECO_DRC_REPORT=$(REPORTS)/5_route_drc.rpt RUN_SCRIPT=$(CURDIR)/flow/eco.tcl run && \
+	$(ORFS_ECO) ECO_BASE_DIR=$(RESULTS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl run && \
 	$(ORFS_ECO) do-6_report do-gds && echo "$$sum" > $$stamp; fi
 
 # the trunk report of the released layout reads the ECO's database
-TRUNK_RESULTS ?= $(RESULTS)
+TRUNK_RESULTS ?= $(ECO_RESULTS)
 trunk-report:
 	$(SCRIPT_ENV) RESULTS_DIR=$(TRUNK_RESULTS) $(OPENROAD) scripts/trunk_report.tcl | tee $(REPORTS)/trunk_report.txt
 
@@ -123,11 +126,11 @@ clean-flow:
 	rm -rf $(WORK_HOME)/results/asap7/reghin_tcf/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/reghin_tcf/$(FLOW_VARIANT) \
 		$(WORK_HOME)/objects/asap7/reghin_tcf/$(FLOW_VARIANT) $(WORK_HOME)/reports/asap7/reghin_tcf/$(FLOW_VARIANT)
 
-# whole sign-off from a clean checkout: every stage to the released layout, the views, the
-# project's own checks and signoff; the ECO stage joins once it has written a database
-signoff: views
+# whole sign-off from a clean checkout: every stage to the ECO's released layout, the views,
+# the project's own checks and signoff
+signoff: eco views
 	$(MAKE) --no-print-directory trunk-report
-	bash tests/scan/run.sh $(RESULTS)/6_final.odb
+	bash tests/scan/run.sh $(ECO_RESULTS)/6_final.odb
 	bash tests/unit/run.sh
 	bash tests/four_state/run.sh
 	signoff run signoff/reghin_tcf.toml
