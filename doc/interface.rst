@@ -527,7 +527,8 @@ Address 0x10C + 0x20 p.
      - SDUS
      - RO
      - 0
-     - SDUs accepted, counted when the SDU's header store entry is written. Wraps.
+     - SDUs accepted, counted when the SDU's header store entry is written. Wraps. A read
+       returns the count of one core_clk cycle earlier.
 
 CODEWORD_COUNT
 --------------
@@ -548,7 +549,7 @@ Address 0x110 + 0x20 p.
      - RO
      - 0
      - Codewords completed by the builder, idle codewords of out-of-range entries included.
-       Wraps.
+       Wraps. A read returns the count of one core_clk cycle earlier.
 
 MAP_ERROR_COUNT
 ---------------
