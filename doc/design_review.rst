@@ -186,7 +186,7 @@ plan, and the specification now settles it.
 Changes after the review
 ========================
 
-Later work changed the plan in three places. None of these changes answers a failing case. Each is
+Later work changed the plan in five places. None of these changes answers a failing case. Each is
 listed with its reason and with the runs that cover it.
 
 .. list-table::
@@ -227,6 +227,23 @@ listed with its reason and with the runs that cover it.
        budget.
      - Cell count of the synthesis of commit 4dfcdad (``runs/cell_counts.rst``), gated-share
        count, test=workload at depth 6 (228 and 64)
+   * - DR-23
+     - change
+     - none
+     - Each port returns SDU_COUNT and CODEWORD_COUNT from a register copy of its counter
+       (commit 3a4de35), so a read gives the count of one core_clk cycle earlier. In the routed
+       layout of final-1 the counters' increment logic lay beside the register block's read
+       multiplexer, and the counters missed setup by 170.5 ps at SS. With the copy, the counter
+       feeds only its own increment logic and the copy, and the path to the register block runs
+       from register to register.
+     - test=workload and test=directed read every counter (``runs/verify-3.rst``)
+   * - DR-24
+     - change
+     - none
+     - Each port keeps its own ``port_line_reset`` register, marked keep (commit 3a4de35). Flat
+       synthesis had merged the four equal registers into one that drove all four stripes, and
+       in final-1 its path to port 1's codeword counter missed setup by 24.1 ps.
+     - test=line_reset
 
 Findings from the bench
 =======================

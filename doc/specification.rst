@@ -1055,15 +1055,26 @@ the four line FIFOs, and 89.4% of core_clk flops behind the regional gates.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 66b6a46, the last commit that changed rtl/ or sim/. The routed layout,
-the ECO stage and the sign-off run are built from it. A later change to the RTL needs a reason from
-a report, a review finding or a failing test, and is recorded in Reghin-TCF design review.
+The RTL was frozen at commit 66b6a46 for the routed layout of final-1. A later change to the RTL
+needs a reason from a report, a review finding or a failing test, and is recorded in Reghin-TCF
+design review. One commit has changed it since.
 
-Flat synthesis merges the four port copies of the synchronized line reset (``port_line_reset``)
-into one register, because they are equal, so one flop drives the four ports. Function is
-unchanged. In the routed layout of final-1 its path to port 1's codeword counter misses setup by
-24.1 ps, and the ECO stage repairs it with the counters. Keeping four copies would need a keep
-attribute, which is an RTL change with that report as its reason, and has not been made.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Commit
+     - Change
+     - Reason
+   * - 3a4de35
+     - SDU_COUNT and CODEWORD_COUNT are read from a register copy of each port's counter, one
+       core_clk cycle old (DR-23)
+     - final-1: core_clk setup -170.5 ps at SS on 16 counter endpoints, whose increment logic lay
+       beside the read multiplexer in the north band
+   * - 3a4de35
+     - Each port's ``port_line_reset`` register is marked keep, so flat synthesis no longer merges
+       the four copies (DR-24)
+     - final-1: the merged register's path to port 1's codeword counter missed setup by 24.1 ps
 
 Requirements
 ============
