@@ -114,7 +114,8 @@ Test cases
        the port stays unlit, the SDUs behind it are counted in SDU_COUNT, and once the port is lit
        and strobed they arrive whole. A line reset stepped in 0.3 ns across the end of the
        512-cycle map-end wait, 28 times on every port, with FLAGS.MAP_SHORT set exactly when
-       MAP_ERROR_COUNT.SHORT counts.
+       MAP_ERROR_COUNT.SHORT counts. SDU_COUNT, CODEWORD_COUNT and DROP_COUNT of every port, read
+       while a line reset is held for 1,500 line_clk cycles, keep the values read before it.
      - TCF-RS-02, TCF-RS-04
    * - test=reg_reset (TC-09)
      - Reg reset alone in mid-handshake. cfg_ack falls, the configuration is kept, and an access
@@ -298,7 +299,8 @@ with random contents.
    * - Runs on the synthesized and final netlists
      - every run passes
      - Pass. All eleven runs pass on the synthesized netlist and on the routed netlist of final-1
-       (commit 9ebcfde), each from three random starts and from all ones.
+       (commit 9ebcfde, RTL of commit 66b6a46), each from three random starts and from all ones.
+       Not run on the RTL of commit 3a4de35, which has no netlist yet.
    * - Scan shift simulation, first placement
      - every chain shifts
      - Pass, all 16 chains.
@@ -310,12 +312,13 @@ with random contents.
      - Pass, all 16 chains (fourteen of 836 or 837 flops on core_clk, one of 360 on line_clk,
        one of 79 on reg_clk), through 497 scan_en buffers and inverters.
 
-Sign-off ran lock, design, bench and mutants on commit eab3e41, with the RTL of commit 66b6a46,
-and these give the bench, figure and mutant results. The eleven runs took 6.8 s together in that
-run. Coverage comes from sign-off's coverage check in the CI run of commit 3a636c3, which has
-the same RTL and bench, and coverage has run in CI since. The bench runs at the default
-``FIFO_DEPTH`` of 6. The line FIFO unit bench and the four-state check run in CI, and passed there
-on commit 3a636c3. The netlist runs come from the whole sign-off run on final-1.
+The bench, figure, coverage and mutant results come from run verify-3 on commit 5b1655f, with the
+RTL of commit 3a4de35, by ``signoff run signoff/reghin_tcf.toml --only
+lock,design,bench,coverage,mutants -j 4``. The eleven runs took 5.9 s together, and the five
+checks 8.6 minutes. The bench runs at the default ``FIFO_DEPTH`` of 6. The line FIFO unit bench
+(``tests/unit/run.sh``) and the four-state check (``tests/four_state/run.sh``) passed on the same
+commit in that run. The netlist runs and the scan shift simulations come from earlier netlists, as
+their rows state.
 
 Two survivors of the draw at commit e504f14 are caught since commit eab3e41. With the clock
 inverted at port 1's map SRAM of bank 0, the bank reads on the falling edge. A host read of the
@@ -333,7 +336,11 @@ passed under the same seeds. With the fault moved to port 3, the swap run failed
 seeds. With the fault moved to ports 1, 2 and 3, the line_reset run failed under 4, 5 and 5 of
 the five seeds.
 
-.. list-table:: Mutants that survive at commit eab3e41
+The same four mutants survive at commit 5b1655f as at commit eab3e41. The reasons below were
+worked out at commit eab3e41, and the modules in which the four mutants sit have not changed
+since.
+
+.. list-table:: Mutants that survive at commit 5b1655f
    :header-rows: 1
    :widths: 10 40 50
 
@@ -384,6 +391,25 @@ through 540 or 541 scan_en buffers. It fails on swapped scan inputs of two flops
 scan_in[5] tied low, on the test enable of port 0's builder gate tied low (7 chains), on one scan_en
 buffer made an inverter, and on one scan enable pin tied high, and passes, as it should, with a
 buffer made of two inverters. The routed database has not been simulated.
+
+Statistics counter reads
+========================
+
+Each port returns SDU_COUNT and CODEWORD_COUNT from a register copy of its counter, so a read
+returns the count of one core_clk cycle earlier. The bench needed no change for this. It checks a
+counter read while counting against a window of the SDUs accepted or codewords seen around the read,
+and compares exact values only while the port is quiet, so no check depends on the cycle in which a
+read is sampled. Every run passed with the copies and the bench of commit b5862da, and neither
+mutant draw of run verify-3 fell on the copies.
+
+The copies were then tried with faults made by hand on a copy of the RTL, each through all eleven
+runs. With the CODEWORD_COUNT copy held, with bit 0 of the SDU_COUNT copy tied low, and with the two
+copies swapped, every run failed except the directed run, which reads no counter. With the copies
+cleared by the port's line reset every run passed, because no run read a counter during a line
+reset. The line_reset run now holds a line reset while it reads the three counters of every port,
+and with that fault it fails with 8 errors. With the copies' reset removed every run still passes. A
+synchronized core reset is high for at least two core_clk edges and no access is acknowledged during
+it, so the copy is zero before any read can see it, and the fault changes no port behaviour.
 
 Requirement coverage
 ====================
