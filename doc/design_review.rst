@@ -236,7 +236,8 @@ listed with its reason and with the runs that cover it.
        multiplexer, and the counters missed setup by 170.5 ps at SS. With the copy, the counter
        feeds only its own increment logic and the copy, and the path to the register block runs
        from register to register.
-     - test=workload and test=directed read every counter (``runs/verify-3.rst``)
+     - test=workload, test=registers and the held line reset of test=line_reset
+       (``runs/verify-3.rst``)
    * - DR-24
      - change
      - none

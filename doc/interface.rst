@@ -670,8 +670,8 @@ Requests that meet
    * - CTRL.WBANK write, then MAP access, port not running
      - The MAP access uses the new WBANK, since the handshake orders the two.
    * - Read of a counter that is counting
-     - The value of the core_clk cycle in which the read is sampled. A 32-bit counter is read
-       whole in that cycle.
+     - The value of the core_clk cycle in which the read is sampled, except SDU_COUNT and
+       CODEWORD_COUNT, which give the value of the cycle before. A 32-bit counter is read whole.
    * - FLAGS write-one-to-clear and an event of the same bit in the same cycle
      - The event wins and the bit stays set.
    * - A counter at its largest value and another event
