@@ -4,7 +4,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/trunk.tcl
 # constraints read again once the tree exists, then repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+# repair margins from the correlation of final-1's global-route estimate with its extraction
+# (runs/correlation-1.rst): setup at the worst optimism of a failing endpoint, hold at the 90th
+# percentile, with the rest left to the ECO stage on extracted parasitics
+export SETUP_SLACK_MARGIN = 45
+export HOLD_SLACK_MARGIN = 10
 
 # later stages
 include $(FLOW_DIR)/route.mk

@@ -24,7 +24,7 @@ proc report_state {when} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
-  puts "eco: slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count], fanout [sta::max_fanout_violation_count] violations"
+  puts "eco: slew [sta::max_slew_violation_count] and capacitance [sta::max_capacitance_violation_count] violations"
 }
 report_state "routed database as read"
 

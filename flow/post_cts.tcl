@@ -4,6 +4,120 @@ set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/constraints/reghin_tcf_flow.sdc
 estimate_parasitics -placement
 
+# each chain is reordered so that flops under one leaf buffer follow each other: a hop then sees
+# no skew and needs no hold buffer. groups keep the order of their first flop in the placed chain
+set block [ord::get_db_block]
+set chain_file $::env(SCAN_CHAIN_FILE)
+set chains {}
+set domain_of [dict create]
+set input [open $chain_file]
+while {[gets $input line] >= 0} {
+  if {[regexp {^chain (\d+) (\S+) (\d+)$} $line -> index domain length]} {
+    lappend chains [list $index $domain {}]
+  } else {
+    lset chains end 2 [concat [lindex $chains end 2] [list $line]]
+    dict set domain_of $line [lindex $chains end 1]
+  }
+}
+close $input
+
+proc first_stage {inst} {
+  global domain_of
+  set driver [[[$inst findITerm D] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set source [[$driver getInst] getName]
+  return [expr {[dict exists $domain_of $source] && [dict get $domain_of $source] ne [dict get $domain_of [$inst getName]]}]
+}
+
+# the placed order is traced in the database from each chain's scan_in port buffer, through any
+# buffer that placement repair put on a hop
+proc next_in_chain {net} {
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[string match BUF* [[$inst getMaster] getName]] && ![string match scan_out_* [$inst getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+proc chain_order {index} {
+  set block [ord::get_db_block]
+  set net [[[$block findInst scan_in_${index}_port_buffer] findITerm Y] getNet]
+  set order {}
+  while {[set next [next_in_chain $net]] ne ""} {
+    lappend order $next
+    set net [[$next findITerm QN] getNet]
+  }
+  return $order
+}
+
+set output [open $chain_file w]
+set same_leaf 0
+set same_leaf_before 0
+set hops 0
+foreach chain $chains {
+  lassign $chain index domain names
+  set placed [chain_order $index]
+  if {[llength $placed] != [llength $names]} {
+    error "chain $index has [llength $placed] flops in the database and [llength $names] in $chain_file"
+  }
+  set groups [dict create]
+  foreach inst $placed {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set order [concat {*}[dict values $groups]]
+  if {[first_stage [lindex $order end]]} {
+    set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+  }
+  set scan_in [[[lindex $placed 0] findITerm SI] getNet]
+  set previous_leaf ""
+  foreach inst $placed {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf eq $previous_leaf} {
+      incr same_leaf_before
+    }
+    set previous_leaf $leaf
+  }
+  foreach inst $order {
+    [$inst findITerm SI] disconnect
+  }
+  set previous $scan_in
+  set previous_leaf ""
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf eq $previous_leaf} {
+      incr same_leaf
+    }
+    set previous_leaf $leaf
+    incr hops
+  }
+  set out_buffer [$block findInst scan_out_${index}_port_buffer]
+  [$out_buffer findITerm A] disconnect
+  [$out_buffer findITerm A] connect $previous
+  puts $output "chain $index $domain [llength $order]"
+  foreach inst $order {
+    puts $output [$inst getName]
+  }
+}
+close $output
+puts "scan chains reordered by leaf: $same_leaf of $hops hops under one leaf buffer, $same_leaf_before before"
+
 # shift-mode balance: scan_clk reaches the line_clk and reg_clk trees through the scan leg (B1)
 # of their root multiplexers, and that leg is delayed until each domain's mean insertion under
 # scan_clk meets core_clk's. functional insertion stays as it is. OpenSTA passes no edge through
@@ -21,7 +135,6 @@ proc mux_output {clock} {
   return [get_pins u_[string map {_clk {}} $clock]_clock_mux.u_mux/Y]
 }
 
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_case_analysis 0 [get_ports scan_en]
 foreach clock {core_clk line_clk reg_clk} {
