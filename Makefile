@@ -130,7 +130,7 @@ clean-flow:
 # the project's own checks and signoff
 signoff: eco views
 	$(MAKE) --no-print-directory trunk-report
-	bash tests/scan/run.sh $(ECO_RESULTS)/6_final.odb
+	bash tests/scan/run.sh $(ECO_RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt
 	bash tests/unit/run.sh
 	bash tests/four_state/run.sh
 	signoff run signoff/reghin_tcf.toml
