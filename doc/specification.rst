@@ -435,8 +435,10 @@ the constraints.
 
 core_clk enters at the north edge and drives a designed trunk: a driver beside the multiplexer, a
 root at the centre of the eight regional gates, one buffer for each half and one for each port,
-and an ungated branch of three stages from the root. The trunk runs on M5 to M7 with double width
-and double spacing. Its eight leaves are the regional gates, an ingress gate and a builder gate per
+and an ungated branch of three stages from the root. The trunk runs on M6 and M7 at three times
+the minimum width and spacing. A wide M5 wire cannot join its vias within the rect-only rule, and
+the deck accepts only odd multiples of the minimum width, so the rule names neither M5 nor an even
+width. Its eight leaves are the regional gates, an ingress gate and a builder gate per
 port, placed at the centroids of their regions. Clock tree synthesis builds only the trees below
 the gates and below the ungated branch. Every clock cell is LVT or faster. With RVT cells the
 eight stages from the multiplexer to a builder flop add to about 390 ps at SS, against a limit of
@@ -489,9 +491,26 @@ written, so a stopped region needs no write.
      - scan_clk at every root, every regional gate held open through test_enable.
 
 The multiplexers are plain cells, so scan_en may change only while all four clocks are stopped.
+
+In shift mode scan_clk drives all three trees. Left alone, the line_clk and reg_clk registers are
+clocked up to 230 ps before core_clk's (final-1), because the core_clk trunk and its gates lie
+above a longer tree. After clock tree synthesis the flow delays the scan leg (pin B1) of the
+line_clk and reg_clk multiplexers with a chain of SLVT buffers, until each domain's mean insertion
+under scan_clk lies within 8 ps of a target 20 ps below core_clk's. The tree estimate reads the
+wide trunk about 40 ps slow against the routed tree, and the target lies halfway. Functional
+insertion is unchanged. The ECO stage resizes the chain's buffers on the extracted layout.
+
+The shift skew budget comes from hold on the paths between domains, which scan_clk times as one
+clock. The means of the three domains must lie within 30 ps of each other, about one and a half
+delay stages at SS, so that no crossing carries a fixed offset into the hold repair. The skew over
+every sink of the three trees is then at most core_clk's own limit of 80 ps plus one 20 ps stage,
+100 ps. The trunk report gives both figures.
 After floorplan every flop except the reset synchronizers' is replaced by a scan flop, and 16
-chains (``scan_in[15:0]`` to ``scan_out[15:0]``) are stitched by location. Chains are grouped by
-clock domain and none crosses a domain or ends on a synchronizer's first stage. Chains 0 to 13
+chains (``scan_in[15:0]`` to ``scan_out[15:0]``) are stitched by location, each port through a
+port buffer. After clock tree synthesis each chain is reordered so that flops under one leaf buffer
+follow each other, the leaves in the order of their first flop in the placed chain. A hop under
+one leaf sees no skew and needs no hold buffer. Chains are grouped by clock domain and none crosses
+a domain or ends on a synchronizer's first stage. Chains 0 to 13
 are on core_clk, the regional gates' regions included, chain 14 is on line_clk and chain 15 on
 reg_clk. The stitching of the placement of commit c9df85c (run place-2) gave 874 or 875 flops on
 each core_clk chain, 360 on the line_clk chain and 79 on the reg_clk chain. In the RTL
@@ -540,10 +559,27 @@ Floorplan
 The outline is a rectangle sized for 52% utilization, which is standard cells and macros over the
 core area, with height over width between 1.0 and 1.3. The macros take 5,197 um2 (4,494 um2 of
 queues and 702 um2 of maps). The first estimate is 140 x 165 um (23,100 um2, aspect 1.18), which
-leaves 6,815 um2 for standard cells. The flow sets the outline from the synthesized cell area as
-core area = (cell area + 5,197 um2) / 0.52, so it follows the cell count. The synthesis of commit
-4dfcdad (run place-3) gives a core of 157.4 x 180.9 um (28,475 um2, aspect 1.149), 1.23 times the
-first estimate, at 52.1% utilization at the floorplan.
+leaves 6,815 um2 for standard cells.
+
+The outline is fixed. It was derived once, from the synthesis of the frozen RTL of commit 66b6a46
+(run final-1), as core area = (cell area + 5,197 um2) / 0.52 at an aspect of 1.149, with a margin
+of 2 um on every side. Snapped to the site and row grid this gives the die and core below, which
+the floorplan settings give explicitly (``DIE_AREA`` and ``CORE_AREA``) and the target check holds
+at every stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Area
+     - Corners (um)
+     - Size
+   * - Die
+     - (0, 0) to (160.034, 183.439)
+     - 29,356.6 um2, at most 29,400 um2
+   * - Core
+     - (2.052, 2.160) to (158.004, 181.170)
+     - 155.952 x 179.010 um, 27,917.0 um2, aspect 1.148
 
 Four port stripes are stacked from port 0 at the south to port 3 at the north, each about 36 um
 high so that it holds a queue SRAM (33.6 um) with rows above and below it. A north band of about
