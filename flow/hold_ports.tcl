@@ -25,6 +25,7 @@ proc hold_target {inst p} {
 }
 
 set moved [dict create]
+set named 0
 set relocated 0
 set farthest [dict create 0 0.0 1 0.0 2 0.0 3 0.0]
 foreach inst [$block getInsts] {
@@ -34,6 +35,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^u_port(\d)\.} [$inst getName] -> p]} {
     continue
   }
+  dict set moved [$inst getName] $p
   set y_new [hold_target $inst $p]
   if {$y_new eq ""} {
     continue
@@ -41,14 +43,15 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   dict set farthest $p [expr {max([dict get $farthest $p], abs($y_new - $y) / double($dbu))}]
   $inst setLocation $x $y_new
-  dict set moved [$inst getName] $p
+  incr named
 }
-set named [dict size $moved]
 
-# logic whose every load is a moved cell goes with it, a level at a time
-for {set level 0} {$level < 12} {incr level} {
+# logic whose every load is a port's cell joins that port, a level at a time, however deep the cone
+# (a counter's carry chain runs 13 levels)
+set frontier $moved
+while {[dict size $frontier] > 0} {
   set added {}
-  dict for {name p} $moved {
+  dict for {name p} $frontier {
     set inst [$block findInst $name]
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -70,7 +73,8 @@ for {set level 0} {$level < 12} {incr level} {
           continue
         }
         foreach load [[$out getNet] getITerms] {
-          if {[$load isInputSignal] && ![dict exists $moved [[$load getInst] getName]]} {
+          set load_name [[$load getInst] getName]
+          if {[$load isInputSignal] && (![dict exists $moved $load_name] || [dict get $moved $load_name] != $p)} {
             set exclusive 0
           }
         }
@@ -89,11 +93,10 @@ for {set level 0} {$level < 12} {incr level} {
       }
     }
   }
-  if {[llength $added] == 0} {
-    break
-  }
+  set frontier [dict create]
   foreach {name p} $added {
     dict set moved $name $p
+    dict set frontier $name $p
   }
 }
 puts [format "hold_ports: %d named port cells and %d cells of the logic feeding only them moved to within %.1f um of their stripe" \
