@@ -5,72 +5,350 @@ Reghin-TCF integration notes
 ``reghin_tcf`` is a hard block of the line-card chip. It frames four 50G-PON downstream ports
 between the queue manager on its west edge and the four encoders on its east edge, and carries the
 upstream receiver's 272-bit bus from its south edge to its north edge. Its ports and registers are
-given in Reghin-TCF interface, and its behaviour in Reghin-TCF specification.
+given in Reghin-TCF interface, and its behaviour in Reghin-TCF specification. The block is not
+signed off: the open items stand in the README, and every figure below names the run that made it.
+
+Views
+=====
+
+``make views`` writes every view of the released layout into ``build/views/`` and then checks
+them. The layout is read from ``VIEW_RESULTS``, which is the flow's base results by default. For
+the ECO stage's database the command is ``make views VIEW_RESULTS=build/flow/results/asap7/reghin_tcf/eco``.
+A missing database is built first, by ``make gds`` or ``make eco``. Each timing view is written in
+an openroad session of its own, because a session with several corners loaded writes the slow
+corner's clock-to-output times into the fast view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - View
+     - File in ``build/views/``
+     - Made by
+   * - Layout
+     - ``reghin_tcf.gds``
+     - The flow's ``6_final.gds``, copied (``make gds`` writes it).
+   * - Abstract
+     - ``reghin_tcf.lef``
+     - ``scripts/views_lef.tcl`` (``write_abstract_lef -bloat_occupied_layers``).
+   * - Timing models
+     - ``reghin_tcf_SS.lib``, ``reghin_tcf_TT.lib``, ``reghin_tcf_FF.lib``
+     - ``scripts/views_liberty.tcl``, one session a corner (``write_timing_model``), func
+       constraints and extracted parasitics.
+   * - Routed netlist
+     - ``reghin_tcf.v``
+     - The flow's ``6_final.v``, copied. It holds no fill or tap cells.
+   * - Parasitics
+     - ``reghin_tcf_SS.spef``, ``reghin_tcf_TT.spef``, ``reghin_tcf_FF.spef``
+     - The flow's ``6_final.spef``, copied once for each corner that sign-off times.
+   * - Constraints
+     - ``reghin_tcf_func_SS.sdc`` to ``reghin_tcf_shift_FF.sdc``, six files
+     - ``scripts/views_sdc.tcl``, one session a mode and corner (``write_sdc``).
+   * - Checks
+     - ``work/lef.passed``, ``work/func_SS.passed`` and the other five modes and corners
+     - ``scripts/views_check_lef.tcl`` in openroad and ``scripts/views_check.tcl`` in a fresh
+       ``sta``.
+   * - Model comparison
+     - ``work/compare_SS.log`` and the other two corners
+     - ``make views-compare`` (``scripts/views_compare.tcl``), against a sign-off run's timing.
+   * - Trunk report
+     - ``runs/trunk_report.txt``
+     - ``make trunk-report`` (``scripts/trunk_report.tcl``).
+
+The kit has one set of extraction rules, so one extraction serves the slow, typical and fast
+corners, as it does in sign-off. The flow's extraction of final-1 equals sign-off's own byte for
+byte below its date line (run views-1).
+
+Layout and abstract
+-------------------
+
+The outline is 160.034 x 183.439 um. The 16 ``fakeregfile_128x64`` and 8 ``fakeram7_64x28``
+macros are the kit's abstract cells, which have no layout, so in the GDS they are empty cells
+placed by name. The chip must merge their layouts or treat them as black boxes, as the block's own
+DRC and LVS do.
+
+The abstract has the block's 1,323 signal pins at their layout positions and the supply pins VDD
+and VSS on the 15 M7 straps of each rail. Every layer from M1 to M7 is blocked over the whole
+outline, so chip routing crosses the block on M8 and M9 only. The abstract check reads the LEF
+back beside the routed database and requires the outline, every pin's shape and layer, the pin
+sides of `Pins`_, one supply pin shape for each M7 strap and the whole-outline obstructions of M1
+to M7. Pin access through those obstructions has not been tried in a chip route.
+
+Timing models
+-------------
+
+Each model holds, for every input, one setup and one hold value against its clock pin, for every
+output a clock-to-output table over load, and for each clock pin its minimum and maximum insertion.
+``write_timing_model`` sets the on-chip variation derates aside while it writes, so the arcs have
+none (a model of the slow corner written with every derate at 1.0 came out identical, run views-1).
+It also gives each output one clock-to-output value, the late one, for hold as well as setup. The
+models are written with ideal transitions at the ports, because the tool would count an outside
+driver on a clock port into every arc.
+
+The table gives the worst slack of a few ports when the slow-corner model is timed as the chip
+would time it, with the hand-off constraints' clocks, port delays, drivers, loads and 5% global
+derates, against sign-off's slack of the same port (run views-1 against run signoff-1, both on
+final-1). Inputs read 23 to 47 ps better through the model, because the model has no variation
+inside. Outputs read up to 28 ps worse on setup, because the chip's late derate falls on the whole
+clock-to-output arc, clock insertion included, and up to 23 ps better on hold, because the one
+clock-to-output value is the late one. The typical and fast corners differ in the same directions
+by less. The models therefore serve planning at the chip, and the chip's sign-off times
+the block flat from the netlist and parasitics.
+
+.. list-table:: Port slack at SS, in ps
+   :header-rows: 1
+   :widths: 22 12 22 22 22
+
+   * - Port
+     - Check
+     - Model
+     - Sign-off
+     - Difference
+   * - ``ing0_data[5]``
+     - setup
+     - 301.9
+     - 254.5
+     - +47.4
+   * - ``ing0_data[5]``
+     - hold
+     - 153.1
+     - 111.6
+     - +41.4
+   * - ``ing0_ready``
+     - setup
+     - 152.7
+     - 179.9
+     - -27.2
+   * - ``pt_in[7]``
+     - setup
+     - 235.4
+     - 189.1
+     - +46.3
+   * - ``pt_out[7]``
+     - setup
+     - 250.0
+     - 277.5
+     - -27.6
+   * - ``enc0_frame``
+     - hold
+     - 97.2
+     - 74.6
+     - +22.6
+   * - ``enc0_first``
+     - setup
+     - 465.0
+     - 480.6
+     - -15.6
+   * - ``cfg_ack``
+     - hold
+     - 178.4
+     - 161.5
+     - +16.8
+
+Constraints
+-----------
+
+The constraint files are written by the timer from the project's mode constraints on the routed
+layout, and source nothing. The project's constraints count each port budget from the clock's
+mean arrival at the block's registers, through a reference register. In the hand-off files that
+arrival is a plain number of each corner: an input delay is the budget plus the mean arrival, and
+an output delay is the budget less it. An integrator who moves the block's clocks keeps these
+numbers in step with the block's insertion.
+
+.. list-table:: Mean clock arrival at the registers, in ps (run views-1, final-1)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - core_clk
+     - 266.5
+     - 209.3
+     - 179.1
+   * - line_clk
+     - 131.5
+     - 99.1
+     - 81.8
+   * - reg_clk
+     - 76.2
+     - 57.0
+     - 46.7
+   * - scan_clk, shift mode
+     - from the released run
+     - from the released run
+     - from the released run
+
+A plain number counts from the mean, while sign-off counts from the reference register's own late
+or early arrival with credit for the clock path it shares with the data. In a fresh ``sta`` with
+the hand-off views, internal paths give sign-off's slacks, and port paths differ by up to 25.2 ps
+either way. ``scan_in[9]`` holds with +16.1 ps at SS against sign-off's -5.1 ps, ``scan_out[0]``
+meets setup by 190.8 ps at FF against 204.3 ps, and in shift mode ``scan_out[15]`` misses hold by
+118.0 ps at SS against 92.8 ps. The same ``sta`` session with the reference register restored for
+``scan_in[9]`` and ``scan_out[0]`` gives sign-off's figures exactly (run views-1).
+
+The check reads the routed netlist, the parasitics and each constraint file into a fresh ``sta``
+and fails on any warning while the constraints are read (a name that matches nothing), on a loaded
+net without parasitics, on an unconstrained endpoint, an unclocked register, a register with
+several clocks, a combinational loop or a generated clock problem. All six files pass.
+
+OpenSTA passes no clock through the kit's ``ICG`` cells while their SE pin is held at 1, because of
+the state condition on their clock arc, so in shift mode every register behind a regional gate is
+left unclocked (16,652 unconstrained endpoints with the kit's libraries). The views' sessions read
+the kit's sequential libraries with that one condition removed, as sign-off does, and a chip that
+times shift mode in OpenSTA needs the same.
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 24 12 28
+   :widths: 14 10 18 20 18 20
 
    * - Clock
+     - Pin edge
      - Period
      - Source
-     - Pin edge
-     - Use
+     - Mean insertion (SS)
+     - Worst insertion (SS)
    * - core_clk
+     - north
      - 888.9 ps (1.125 GHz)
      - chip PLL
-     - north
-     - Framing, register logic, pass-through.
+     - 287.7 ps
+     - 316.1 ps
    * - line_clk
+     - east
      - 1286.0 ps (777.6 MHz)
      - PON transmit PLL
-     - east
-     - Encoder ports of all four ports.
+     - not reported
+     - 160.2 ps
    * - reg_clk
+     - north
      - 10 ns (100 MHz)
      - chip
+     - not reported
+     - not reported
+   * - scan_clk, shift mode
      - north
-     - Register port.
-   * - scan_clk
      - 10 ns (100 MHz)
      - tester
-     - north
-     - Shift mode only.
+     - from the released run
+     - from the released run
 
-The clocks are asynchronous to each other, and the block makes no assumption on their phases.
-All four encoder ports share the one line_clk. The block's own tree gives at most 350 ps of
-insertion on core_clk and on line_clk, and the port budgets are counted from the mean arrival of
-the clock at the block's port registers (Reghin-TCF specification, Port budgets).
+The insertion figures come from the trunk report of final-1 at the slow corner with the extracted
+parasitics, late arrivals with 5% derate. The core_clk mean is the mean of the report's ten region
+means weighted by their 11,751 sinks, SRAM clock pins included, and the worst is port 2's
+ingress region. Skew is 66.8 ps across all regions and the pass-through, and 32.1 ps on line_clk.
+The regional gates' clock inputs lie within 3.0 ps of each other.
+
+The clocks are asynchronous to each other, and the block makes no assumption on their phases. All
+four encoder ports share one line_clk. core_clk, line_clk and reg_clk each pass a multiplexer at
+the clock root, in which scan_en selects scan_clk.
+
+Port budgets
+============
+
+Budgets are input and output delays from the mean clock arrival at the block's registers. Every
+port of the four timed interfaces is registered at the boundary. The outside drives each input
+with a ``BUFx4_ASAP7_75t_R`` and loads each output with 3 fF. Every minimum delay is 0.
+
+.. list-table:: Mode func (scan_en 0)
+   :header-rows: 1
+   :widths: 22 44 14 20
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input and output delay
+   * - Ingress
+     - ``ing{p}_valid``, ``ing{p}_data``, ``ing{p}_side`` in, ``ing{p}_ready`` out
+     - core_clk
+     - 356 ps
+   * - Pass-through
+     - ``pt_in`` in, ``pt_out`` out
+     - core_clk
+     - 444 ps
+   * - Encoder
+     - ``enc{p}_ready``, ``enc{p}_frame`` in, ``enc{p}_data``, ``enc{p}_valid``,
+       ``enc{p}_first``, ``enc{p}_last`` out
+     - line_clk
+     - 580 ps
+   * - Register port
+     - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata`` in, ``cfg_ack``, ``cfg_rdata`` out
+     - reg_clk
+     - 5 ns
+   * - Scan, chains 0 to 13
+     - ``scan_in[13:0]``, ``scan_out[13:0]``
+     - core_clk
+     - 444 ps
+   * - Scan, chain 14
+     - ``scan_in[14]``, ``scan_out[14]``
+     - line_clk
+     - 643 ps
+   * - Scan, chain 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - reg_clk
+     - 5 ns
+
+.. list-table:: Mode shift (scan_en 1)
+   :header-rows: 1
+   :widths: 22 44 14 20
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input and output delay
+   * - Every data port
+     - ``ing*``, ``enc*``, ``pt_*``, ``cfg_*``, ``scan_in``, ``scan_out``
+     - scan_clk
+     - 5 ns
+
+In both modes each reset is bounded from its pin to one period of its domain (888.9 ps, 1286.0 ps
+and 10 ns), with clock latency ignored and no removal check, because it reaches only the clear
+pins of its synchronizer. scan_en is static in each mode and has no timed path. Setup uncertainty
+is 27 ps on core_clk, 39 ps on line_clk and 300 ps on reg_clk and scan_clk, and hold uncertainty
+8 ps on every clock. The time that each budget leaves inside the block is derived in Reghin-TCF
+specification, Port budgets.
 
 Resets
 ======
 
-Each domain has its own active-low reset, which may be asserted at any time and released
-synchronously inside the block. The three resets may be released in any order, and each may be
-applied alone at any later time with the effect given in Reghin-TCF specification, Resets.
+Each domain has its own active-low reset, asserted asynchronously and released through a
+synchronizer in the domain. The registers behind the synchronizers are reset synchronously, so a
+reset takes effect only while its clock runs. No port accepts a transfer while the logic behind it
+is in reset. The resets may be released in any order.
 
-The registers of each domain are reset synchronously, so a reset must be held low for at least 16
-cycles of every clock that sees it, with those clocks running. core_rst_n and line_rst_n are seen
-on core_clk and line_clk, and reg_rst_n on reg_clk.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
 
-A usual order at power-up is to release reg_rst_n and core_rst_n once the chip PLL is locked,
-configure the maps, and release line_rst_n once the PON transmit PLL is locked. Nothing leaves an
-encoder port before its port is lit and its first frame strobe has arrived. The pass-through has no
-reset and follows its input two cycles later from the first clock edges.
+   * - Reset
+     - Cleared
+     - Kept, and seen at the ports
+   * - core_rst_n
+     - All core_clk state. Queues and header stores are empty, the builder is idle, every port is
+       unlit, CTRL and FLAGS take their reset values, counters are 0 and bank 0 is active.
+     - ``ing{p}_ready`` is 0 until the port can accept. The line side holds the FIFO read side
+       empty and ``enc{p}_valid`` low.
+   * - line_rst_n
+     - The FIFO read side and the line output, and through a synchronizer the FIFO write side and
+       the builder. The swap arm is cleared and strobes are ignored.
+     - ``enc{p}_valid`` is 0. Queues, complete queued frames, RUNNING, CTRL, FLAGS and counters
+       keep their values. The rest of each partly sent frame is discarded, and the builder
+       restarts at the next armed swap.
+   * - reg_rst_n
+     - The register port front end. ``cfg_ack`` is 0 and a handshake in flight ends.
+     - The core_clk configuration is unchanged. A write that had already reached core_clk may be
+       performed, so the host reads the register back.
 
-Scan
-====
-
-scan_en selects scan_clk at the root of core_clk, line_clk and reg_clk and holds every regional
-gate open. The clock multiplexers are plain cells, so scan_en may change only while all four clocks
-are stopped by the chip's clock controller, to avoid a runt pulse at a clock root. The sequence for
-a mode change is therefore to stop the clocks, change scan_en and start the clocks again. The block
-has 16 chains between ``scan_in[15:0]`` and ``scan_out[15:0]``, grouped by clock domain. The
-reset synchronizers are not in the chains. In shift mode ``pt_out`` shows chain data and not the
-delayed ``pt_in``.
+The testbench holds a core reset for 40 or 60 core_clk cycles, a line reset for 20 or more line_clk
+cycles, a reg reset for 18 to 20 reg_clk cycles and all three together for 17 reg_clk cycles, with
+every clock running. Shorter resets have not been simulated. A usual order at power-up is to
+release reg_rst_n and core_rst_n once the chip PLL is locked, configure the maps, and release
+line_rst_n once the PON transmit PLL is locked. The pass-through has no reset and follows its
+input two cycles later from the first clock edges.
 
 Frame strobe
 ============
@@ -78,11 +356,73 @@ Frame strobe
 ``enc{p}_frame`` is a one-cycle pulse on line_clk from the port's encoder, once every 125 us. It
 must arrive at least 64 line_clk cycles before the encoder wants the first payload word of its
 frame, and after the first payload word of the previous frame. The block swaps maps at the first
-map end after the strobe. When the strobe comes early in the frame, a map that is too short lets
-the next map start inside the current frame, and no flag is set because the builder never waits.
-A strobe close to its minimum lead therefore gives the closest check of the map length. A strobe
-that arrives while the port is not running, or during a core or line reset, is ignored, and one
-within three line_clk cycles and one core_clk cycle after line_rst_n rises may be lost.
+map end after the strobe. A strobe that arrives while the port is not running, or during a core or
+line reset, is ignored.
+
+The end of a line reset is seen at two points: the line output takes strobes once its own
+synchronizer has released, and the map takes them once the port's copy of the synchronized line
+reset falls, one core_clk cycle after the top synchronizer. A strobe within three line_clk cycles
+and one core_clk cycle (4.7 ns) after line_rst_n rises may therefore be lost, and a later one is
+counted. An encoder that sends its first strobe after a line reset should leave at least that
+long.
+
+Scan
+====
+
+The block has 16 chains between ``scan_in[15:0]`` and ``scan_out[15:0]``, one group for each clock
+domain, and no chain crosses a domain. The core_clk chains each take a band of core_clk flops,
+chain 0 at the south and chain 13 at the north, in rows of 5 um. The reset synchronizers are not in
+the chains, and no chain ends on a synchronizer's first stage. The ASAP7 scan flop has only an
+inverting output, so every stage inverts the data and a chain of odd length inverts from
+``scan_in`` to ``scan_out``. The chains hold no other inverter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 18 22 24
+
+   * - Chains
+     - Ports
+     - Domain
+     - Flops each
+     - End to end
+   * - 0, 1, 3, 4, 6, 7, 9, 10, 12
+     - ``scan_in[c]``, ``scan_out[c]``
+     - core_clk
+     - 836
+     - not inverted
+   * - 2, 5, 8, 11, 13
+     - ``scan_in[c]``, ``scan_out[c]``
+     - core_clk
+     - 837
+     - inverted
+   * - 14
+     - ``scan_in[14]``, ``scan_out[14]``
+     - line_clk
+     - 360
+     - not inverted
+   * - 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - reg_clk
+     - 79
+     - inverted
+
+The lengths are those of the flow's chain list of final-1, traced again through the routed netlist
+in run views-1. scan_en selects scan_clk at the roots of core_clk, line_clk and reg_clk and holds
+every regional gate open. The clock multiplexers are plain cells, so scan_en may change only while
+all four clocks are stopped by the chip's clock controller, to avoid a runt pulse at a clock root.
+A shift sequence is therefore:
+
+#. Stop all four clocks.
+#. Set scan_en to 1.
+#. Run scan_clk at up to 100 MHz, with ``scan_in`` changing and ``scan_out`` sampled against it
+   within the shift budgets of `Port budgets`_.
+#. Stop scan_clk and set scan_en to 0 before the functional clocks start again.
+
+In shift mode ``pt_out`` shows chain data and not the delayed ``pt_in``. The shift of all 16
+chains has been simulated on the routed netlist of final-1 (Reghin-TCF verification, scan shift
+simulation). Capture and test patterns have not been simulated. On final-1, shift mode still misses
+hold by up to 112.9 ps at SS, because line_clk and reg_clk reach their registers before core_clk
+when scan_clk drives all three, and the ECO stage delays those two roots.
 
 Host procedure
 ==============
@@ -109,69 +449,76 @@ Pass-through
 ``pt_out`` is ``pt_in`` delayed by exactly two core_clk register stages, in every cycle and during
 any reset. The neighbouring blocks count these two stages in their pipelines. The first stage lies
 within 20 um of the ``pt_in`` pins on the south edge and the second within 20 um of the ``pt_out``
-pins on the north edge. Inputs and outputs each have a budget of 444 ps.
+pins on the north edge.
 
 Pins
 ====
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 58 30
+   :widths: 10 46 10 34
 
    * - Edge
      - Ports
+     - Layer
      - Order
    * - West
-     - ``ing{p}_valid``, ``ing{p}_data``, ``ing{p}_side``, ``ing{p}_ready``
+     - ``ing{p}_valid``, ``ing{p}_side``, ``ing{p}_data``, ``ing{p}_ready``
+     - M4
      - Port 0 at the south, port 3 at the north, each within its stripe.
    * - East
-     - ``enc{p}_data``, ``enc{p}_valid``, ``enc{p}_first``, ``enc{p}_last``, ``enc{p}_ready``,
-       ``enc{p}_frame``, ``line_clk``, ``line_rst_n``
-     - Port 0 at the south, port 3 at the north, each within its stripe.
+     - ``enc{p}_frame``, ``enc{p}_ready``, ``enc{p}_valid``, ``enc{p}_first``, ``enc{p}_last``,
+       ``enc{p}_data``, ``line_clk``, ``line_rst_n``
+     - M4
+     - Port 0 at the south, port 3 at the north, each within its stripe. line_clk and line_rst_n
+       between the stripes of ports 1 and 2.
    * - South
      - ``pt_in``
+     - M5
      - Across the pass-through column.
    * - North
-     - ``pt_out``, ``cfg_*``, ``core_clk``, ``reg_clk``, ``scan_clk``, ``core_rst_n``,
+     - ``pt_out``, ``cfg_*``, ``core_clk``, ``scan_clk``, ``reg_clk``, ``core_rst_n``,
        ``reg_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-     - ``pt_out`` above the pass-through column.
-
-Signal pins and the block's routing use M1 to M7, so chip routing over the block is left to M8
-and M9.
+     - M5
+     - ``pt_out`` above the pass-through column, the register port west of it, clocks, resets and
+       scan east of it.
 
 Supplies
 ========
 
-The block has one always-on domain with the supplies VDD and VSS, whose pins lie on the top strap
-layer of the block's grid. Inside the block the static drop is held to 3% of the supply on each
-rail, which is 21 mV at 0.7 V. The chip's grid must feed the block's pins so that its own drop to
-them, added to the block's, fits the chip's budget. The drop analysis counts 2.0 mW for each of the
-16 queue SRAMs and 0.3 mW for each of the 8 map SRAMs, and the logic's power from the workload
-run.
+The block has one always-on domain with the supplies VDD and VSS. Its grid has M1 and M2 rails
+along the rows, vertical M5 and horizontal M6 straps at a pitch of 5.4 um, and vertical M7 straps
+0.544 um wide at a pitch of 10.8 um for each rail. The M7 straps are the block's supply pins. M5
+straps at a pitch of 1.6 um cross the SRAMs' M4 supply pins.
 
-Deliverables
-============
+The drop analysis assumes that the chip feeds the block from its own horizontal M8 straps, which
+cross the block every 20 um for each rail, the VSS straps half a pitch from the VDD straps, with a
+via at each crossing with an M7 strap of the same net. Sign-off takes those crossings as ideal
+sources: 120 for VDD and 135 for VSS, listed by ``scripts/power_sources.tcl`` from the floorplan.
+With 158 mW from the workload run, in which each of the 16 queue SRAMs counts 2.0 mW and each of the
+8 map SRAMs 0.3 mW, the worst static drop on final-1 is 2.47% on VDD and 2.70% on VSS at 0.7 V,
+against 3% (run signoff-1). The chip's grid must hold its own drop to the block's M7 straps within
+the chip's share, since the drops of the levels add.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
+Fed instead at bumps 50 um apart on M7 alone, the same layout dropped 8.5% on VDD and 15.8% on VSS
+(sign-off's drop analysis on final-1, recorded with commit 2c8a87e). The cause lies in the feed points and not in the
+grid. The grid is alike on the two rails: 15 M7 straps each, 234 M5 straps each, 36 and 37 M6
+straps, 7,165 stacked vias from M2 to M5 each, and 501 and 516 via arrays from M6 to M7 (run
+views-1). The VSS bump lattice was offset by half a pitch, so on this outline it left 9 VSS bumps
+against 16 for VDD, and points of the outline up to 50 um from the nearest VSS bump against 37 um
+for VDD.
+Each VSS bump therefore carried 1.78 times the current of a VDD bump, close to the ratio of the two
+drops (1.86).
 
-   * - View
-     - Content
-   * - GDS
-     - Layout of the block. The SRAM macros have no GDS and stay black boxes to be merged by the
-       chip.
-   * - Routed netlist
-     - Verilog of the final block, with scan.
-   * - SDC
-     - One file for each mode, func and shift, with the port budgets.
-   * - Abstracts
-     - LEF of the block, and Liberty at the slow and fast corners.
-   * - Parasitics
-     - SPEF of the routed block.
-   * - Trunk report
-     - Insertion delay and skew of core_clk for each region and each regional gate, and for
-       line_clk.
+Estimates and limits
+====================
 
-The Makefile of the block builds every view from its own checkout. The SRAMs' timing views are
-typical only, so every figure that rests on them is an estimate.
+The SRAM timing views are typical only and are derated by 10% at every corner, so every timing
+figure that rests on them is an estimate: the clock insertion figures, which include the SRAM
+clock pins, the timing models and the constraints' mean arrivals. The following were not checked:
+
+* the chip's own grid and bumps, the resistance of the M8 straps and of their vias to M7, current
+  density and dynamic drop;
+* pin access through the abstract's obstructions in a chip route;
+* scan capture and test patterns;
+* shift-mode clock figures of the released layout, which the ECO stage will change.

@@ -24,6 +24,8 @@ proc report_state {when} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
+  report_checks -path_delay min -digits 1
+  report_checks -path_delay max -digits 1
   puts "eco: slew [sta::max_slew_violation_count] and capacitance [sta::max_capacitance_violation_count] violations"
 }
 report_state "routed database as read"
@@ -109,8 +111,11 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $changed] new or resized cells"
 
 if {[llength $changed] > 0} {
+  # a site of padding keeps a new cell from taking a neighbour's pin access
   remove_fillers
+  set_placement_padding -instances $changed -left 1 -right 1
   detailed_placement
+  set_placement_padding -instances $changed -left 0 -right 0
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
