@@ -6,17 +6,21 @@ Reghin-TCF integration notes
 between the queue manager on its west edge and the four encoders on its east edge, and carries the
 upstream receiver's 272-bit bus from its south edge to its north edge. Its ports and registers are
 given in Reghin-TCF interface, and its behaviour in Reghin-TCF specification. The block is not
-signed off: the open items stand in the README, and every figure below names the run that made it.
+signed off. The open items stand in the README, and every figure below names the run that made it.
+
+The released layout is the ECO stage's database of run final-2. Figures of the earlier routed
+layout of final-1 are named as such, and stand until the views run on final-2 (run views-1)
+replaces them.
 
 Views
 =====
 
 ``make views`` writes every view of the released layout into ``build/views/`` and then checks
-them. The layout is read from ``VIEW_RESULTS``, which is the flow's base results by default. For
-the ECO stage's database the command is ``make views VIEW_RESULTS=build/flow/results/asap7/reghin_tcf/eco``.
-A missing database is built first, by ``make gds`` or ``make eco``. Each timing view is written in
-an openroad session of its own, because a session with several corners loaded writes the slow
-corner's clock-to-output times into the fast view.
+them. It reads the ECO stage's database in ``build/flow/results/asap7/reghin_tcf/eco``, and
+``VIEW_RESULTS`` names another routed database. A missing database is built first, by ``make eco``
+(or ``make gds`` for another folder). ``make view-files`` writes the views alone, ``make
+views-check`` checks them, and each file below is also a make target of its own, for example
+``make build/views/reghin_tcf_FF.lib``. None of the views is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -27,14 +31,14 @@ corner's clock-to-output times into the fast view.
      - Made by
    * - Layout
      - ``reghin_tcf.gds``
-     - The flow's ``6_final.gds``, copied (``make gds`` writes it).
+     - The flow's ``6_final.gds``, copied.
    * - Abstract
      - ``reghin_tcf.lef``
      - ``scripts/views_lef.tcl`` (``write_abstract_lef -bloat_occupied_layers``).
    * - Timing models
      - ``reghin_tcf_SS.lib``, ``reghin_tcf_TT.lib``, ``reghin_tcf_FF.lib``
-     - ``scripts/views_liberty.tcl``, one session a corner (``write_timing_model``), func
-       constraints and extracted parasitics.
+     - ``scripts/views_liberty.tcl`` (``write_timing_model``), one openroad session a corner,
+       func constraints and extracted parasitics.
    * - Routed netlist
      - ``reghin_tcf.v``
      - The flow's ``6_final.v``, copied. It holds no fill or tap cells.
@@ -43,21 +47,24 @@ corner's clock-to-output times into the fast view.
      - The flow's ``6_final.spef``, copied once for each corner that sign-off times.
    * - Constraints
      - ``reghin_tcf_func_SS.sdc`` to ``reghin_tcf_shift_FF.sdc``, six files
-     - ``scripts/views_sdc.tcl``, one session a mode and corner (``write_sdc``).
+     - ``scripts/views_sdc.tcl`` (``write_sdc``), one openroad session a mode and corner.
    * - Checks
      - ``work/lef.passed``, ``work/func_SS.passed`` and the other five modes and corners
-     - ``scripts/views_check_lef.tcl`` in openroad and ``scripts/views_check.tcl`` in a fresh
-       ``sta``.
+     - ``make views-check``, with ``scripts/views_check_lef.tcl`` in openroad and
+       ``scripts/views_check.tcl`` in a fresh ``sta``.
    * - Model comparison
      - ``work/compare_SS.log`` and the other two corners
-     - ``make views-compare`` (``scripts/views_compare.tcl``), against a sign-off run's timing.
-   * - Trunk report
-     - ``runs/trunk_report.txt``
-     - ``make trunk-report`` (``scripts/trunk_report.tcl``).
+     - ``make views-compare`` (``scripts/views_compare.tcl``), against the timing of a sign-off
+       run named by ``VIEW_SIGNOFF``.
+
+Each timing view is written in a session of its own, because a session with several corners
+loaded writes the slow corner's clock-to-output times into the fast view. The trunk report of
+insertion delay and skew by region and gate is handed over with the views. ``make trunk-report``
+writes it to ``build/flow/reports/asap7/reghin_tcf/base/trunk_report.txt`` from the ECO stage's
+database.
 
 The kit has one set of extraction rules, so one extraction serves the slow, typical and fast
-corners, as it does in sign-off. The flow's extraction of final-1 equals sign-off's own byte for
-byte below its date line (run views-1).
+corners, as it does in sign-off.
 
 Layout and abstract
 -------------------
@@ -72,7 +79,7 @@ and VSS on the 15 M7 straps of each rail. Every layer from M1 to M7 is blocked o
 outline, so chip routing crosses the block on M8 and M9 only. The abstract check reads the LEF
 back beside the routed database and requires the outline, every pin's shape and layer, the pin
 sides of `Pins`_, one supply pin shape for each M7 strap and the whole-outline obstructions of M1
-to M7. Pin access through those obstructions has not been tried in a chip route.
+to M7.
 
 Timing models
 -------------
@@ -80,22 +87,20 @@ Timing models
 Each model holds, for every input, one setup and one hold value against its clock pin, for every
 output a clock-to-output table over load, and for each clock pin its minimum and maximum insertion.
 ``write_timing_model`` sets the on-chip variation derates aside while it writes, so the arcs have
-none (a model of the slow corner written with every derate at 1.0 came out identical, run views-1).
-It also gives each output one clock-to-output value, the late one, for hold as well as setup. The
-models are written with ideal transitions at the ports, because the tool would count an outside
-driver on a clock port into every arc.
+none. It also gives each output one clock-to-output value, the late one, for hold as well as
+setup. The models are written from constraints without outside drivers, because the tool would
+count the driver of a clock port into every arc, so the inputs see ideal transitions.
 
 The table gives the worst slack of a few ports when the slow-corner model is timed as the chip
 would time it, with the hand-off constraints' clocks, port delays, drivers, loads and 5% global
-derates, against sign-off's slack of the same port (run views-1 against run signoff-1, both on
-final-1). Inputs read 23 to 47 ps better through the model, because the model has no variation
-inside. Outputs read up to 28 ps worse on setup, because the chip's late derate falls on the whole
-clock-to-output arc, clock insertion included, and up to 23 ps better on hold, because the one
-clock-to-output value is the late one. The typical and fast corners differ in the same directions
-by less. The models therefore serve planning at the chip, and the chip's sign-off times
-the block flat from the netlist and parasitics.
+derates, against sign-off's slack of the same port. The figures are final-1's (its views against
+its sign-off run, signoff-1). Inputs read 23 to 47 ps better through the model, because the model
+has no variation inside. Outputs read up to 28 ps worse on setup, because the chip's late derate
+falls on the whole clock-to-output arc, clock insertion included, and up to 23 ps better on hold,
+because the one clock-to-output value is the late one. The models therefore serve planning at the
+chip, and the chip's sign-off times the block flat from the netlist and parasitics.
 
-.. list-table:: Port slack at SS, in ps
+.. list-table:: Port slack at SS on final-1, in ps
    :header-rows: 1
    :widths: 22 12 22 22 22
 
@@ -151,11 +156,11 @@ Constraints
 The constraint files are written by the timer from the project's mode constraints on the routed
 layout, and source nothing. The project's constraints count each port budget from the clock's
 mean arrival at the block's registers, through a reference register. In the hand-off files that
-arrival is a plain number of each corner: an input delay is the budget plus the mean arrival, and
+arrival is a plain number of each corner. An input delay is the budget plus the mean arrival, and
 an output delay is the budget less it. An integrator who moves the block's clocks keeps these
 numbers in step with the block's insertion.
 
-.. list-table:: Mean clock arrival at the registers, in ps (run views-1, final-1)
+.. list-table:: Mean clock arrival at the registers on final-1, in ps
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -176,76 +181,106 @@ numbers in step with the block's insertion.
      - 57.0
      - 46.7
    * - scan_clk, shift mode
-     - from the released run
-     - from the released run
-     - from the released run
+     - from run views-1
+     - from run views-1
+     - from run views-1
 
-A plain number counts from the mean, while sign-off counts from the reference register's own late
-or early arrival with credit for the clock path it shares with the data. In a fresh ``sta`` with
-the hand-off views, internal paths give sign-off's slacks, and port paths differ by up to 25.2 ps
-either way. ``scan_in[9]`` holds with +16.1 ps at SS against sign-off's -5.1 ps, ``scan_out[0]``
-meets setup by 190.8 ps at FF against 204.3 ps, and in shift mode ``scan_out[15]`` misses hold by
-118.0 ps at SS against 92.8 ps. The same ``sta`` session with the reference register restored for
-``scan_in[9]`` and ``scan_out[0]`` gives sign-off's figures exactly (run views-1).
+The mean arrival is taken midway between the early and late arrival of each register's clock pin,
+SRAM clock pins left out. A plain number counts from the mean, while sign-off counts from the
+reference register's own late or early arrival, with credit for the clock path that it shares with
+the data. On final-1 internal paths gave sign-off's slacks in a fresh ``sta`` with the hand-off
+views, and port paths differed by up to 25.2 ps either way. ``scan_in[9]`` held with +16.1 ps at
+SS against sign-off's -5.1 ps, ``scan_out[0]`` met setup by 190.8 ps at FF against 204.3 ps, and
+in shift mode ``scan_out[15]`` missed hold by 118.0 ps at SS against 92.8 ps.
 
 The check reads the routed netlist, the parasitics and each constraint file into a fresh ``sta``
-and fails on any warning while the constraints are read (a name that matches nothing), on a loaded
-net without parasitics, on an unconstrained endpoint, an unclocked register, a register with
-several clocks, a combinational loop or a generated clock problem. All six files pass.
+and fails on any warning or error while the constraints are read (a name that matches nothing),
+on a loaded net without parasitics or with part of them, on an unconstrained endpoint, an
+unclocked register, a register with several clocks, a combinational loop or a generated clock
+problem.
 
 OpenSTA passes no clock through the kit's ``ICG`` cells while their SE pin is held at 1, because of
 the state condition on their clock arc, so in shift mode every register behind a regional gate is
-left unclocked (16,652 unconstrained endpoints with the kit's libraries). The views' sessions read
-the kit's sequential libraries with that one condition removed, as sign-off does, and a chip that
-times shift mode in OpenSTA needs the same.
+left unclocked (16,652 unconstrained endpoints on final-1 with the kit's libraries). The views'
+sessions read the kit's sequential libraries with that one condition removed, as sign-off does,
+and a chip that times shift mode in OpenSTA needs the same.
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 18 20 18 20
+   :widths: 22 14 30 34
 
    * - Clock
      - Pin edge
      - Period
      - Source
-     - Mean insertion (SS)
-     - Worst insertion (SS)
    * - core_clk
      - north
      - 888.9 ps (1.125 GHz)
      - chip PLL
-     - 287.7 ps
-     - 316.1 ps
    * - line_clk
      - east
      - 1286.0 ps (777.6 MHz)
      - PON transmit PLL
-     - not reported
-     - 160.2 ps
    * - reg_clk
      - north
      - 10 ns (100 MHz)
      - chip
-     - not reported
-     - not reported
-   * - scan_clk, shift mode
+   * - scan_clk, shift mode only
      - north
      - 10 ns (100 MHz)
      - tester
-     - from the released run
-     - from the released run
-
-The insertion figures come from the trunk report of final-1 at the slow corner with the extracted
-parasitics, late arrivals with 5% derate. The core_clk mean is the mean of the report's ten region
-means weighted by their 11,751 sinks, SRAM clock pins included, and the worst is port 2's
-ingress region. Skew is 66.8 ps across all regions and the pass-through, and 32.1 ps on line_clk.
-The regional gates' clock inputs lie within 3.0 ps of each other.
 
 The clocks are asynchronous to each other, and the block makes no assumption on their phases. All
 four encoder ports share one line_clk. core_clk, line_clk and reg_clk each pass a multiplexer at
 the clock root, in which scan_en selects scan_clk.
+
+The chip's tree balances against each clock's mean insertion at SS, and the worst insertion bounds
+the spread. Both are late arrivals with the 5% derate, from the trunk report at SS with the
+extracted parasitics. The core_clk mean is the mean of the report's ten region means weighted by
+their 11,751 sinks, SRAM clock pins included, and its worst sink lies in port 2's ingress region.
+
+.. list-table:: Insertion at SS, in ps
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Clock
+     - Mean
+     - Worst
+     - Run
+   * - core_clk
+     - 287.7
+     - 316.1
+     - final-1, trunk report
+   * - line_clk
+     - from final-2
+     - 160.2
+     - final-1, trunk report
+   * - reg_clk
+     - from final-2
+     - from final-2
+     - final-2
+   * - scan_clk to core_clk registers
+     - from final-2
+     - from final-2
+     - final-2, trunk report
+   * - scan_clk to line_clk registers
+     - from final-2
+     - from final-2
+     - final-2, trunk report
+   * - scan_clk to reg_clk registers
+     - from final-2
+     - from final-2
+     - final-2, trunk report
+
+On final-1 the core_clk skew was 66.8 ps across all regions and the pass-through, and the line_clk
+skew 32.1 ps. The regional gates' clock inputs lay within 3.0 ps of each other. In shift mode the
+flow delays the scan leg of the line_clk and reg_clk multiplexers after the tree, and the ECO stage
+resizes those delay buffers, so that the three domains' means under scan_clk lie within 30 ps of
+each other and every sink of the three trees within 100 ps. The trunk report of final-2 gives the
+shift-mode figures.
 
 Port budgets
 ============
@@ -318,7 +353,7 @@ Resets
 Each domain has its own active-low reset, asserted asynchronously and released through a
 synchronizer in the domain. The registers behind the synchronizers are reset synchronously, so a
 reset takes effect only while its clock runs. No port accepts a transfer while the logic behind it
-is in reset. The resets may be released in any order.
+is in reset. The resets may be released in any order, and each may be applied alone at any time.
 
 .. list-table::
    :header-rows: 1
@@ -331,17 +366,19 @@ is in reset. The resets may be released in any order.
      - All core_clk state. Queues and header stores are empty, the builder is idle, every port is
        unlit, CTRL and FLAGS take their reset values, counters are 0 and bank 0 is active.
      - ``ing{p}_ready`` is 0 until the port can accept. The line side holds the FIFO read side
-       empty and ``enc{p}_valid`` low.
+       empty and ``enc{p}_valid`` low. A register request is not acknowledged during the reset
+       and is performed after it, on the reset values.
    * - line_rst_n
      - The FIFO read side and the line output, and through a synchronizer the FIFO write side and
        the builder. The swap arm is cleared and strobes are ignored.
      - ``enc{p}_valid`` is 0. Queues, complete queued frames, RUNNING, CTRL, FLAGS and counters
-       keep their values. The rest of each partly sent frame is discarded, and the builder
-       restarts at the next armed swap.
+       keep their values, and the ingress and register port work as usual. The rest of each
+       partly sent frame is discarded, and the builder restarts at the next armed swap.
    * - reg_rst_n
      - The register port front end. ``cfg_ack`` is 0 and a handshake in flight ends.
      - The core_clk configuration is unchanged. A write that had already reached core_clk may be
-       performed, so the host reads the register back.
+       performed, so the host reads the register back. The host lowers ``cfg_req`` during the
+       reset, because a request still high when the reset ends starts a new access.
 
 The testbench holds a core reset for 40 or 60 core_clk cycles, a line reset for 20 or more line_clk
 cycles, a reg reset for 18 to 20 reg_clk cycles and all three together for 17 reg_clk cycles, with
@@ -359,7 +396,7 @@ frame, and after the first payload word of the previous frame. The block swaps m
 map end after the strobe. A strobe that arrives while the port is not running, or during a core or
 line reset, is ignored.
 
-The end of a line reset is seen at two points: the line output takes strobes once its own
+The end of a line reset is seen at two points. The line output takes strobes once its own
 synchronizer has released, and the map takes them once the port's copy of the synchronized line
 reset falls, one core_clk cycle after the top synchronizer. A strobe within three line_clk cycles
 and one core_clk cycle (4.7 ns) after line_rst_n rises may therefore be lost, and a later one is
@@ -371,12 +408,13 @@ Scan
 
 The block has 16 chains between ``scan_in[15:0]`` and ``scan_out[15:0]``, one group for each clock
 domain, and no chain crosses a domain. The core_clk chains each take a band of core_clk flops,
-chain 0 at the south and chain 13 at the north, in rows of 5 um. The reset synchronizers are not in
-the chains, and no chain ends on a synchronizer's first stage. The ASAP7 scan flop has only an
-inverting output, so every stage inverts the data and a chain of odd length inverts from
-``scan_in`` to ``scan_out``. The chains hold no other inverter.
+chain 0 at the south and chain 13 at the north, and after the clock tree each chain is reordered so
+that flops under one leaf buffer follow each other. The reset synchronizers are not in the chains,
+and no chain ends on a synchronizer's first stage. Each scan port passes a buffer at its pin. The
+ASAP7 scan flop has only an inverting output, so every stage inverts the data and a chain of odd
+length inverts from ``scan_in`` to ``scan_out``. The chains hold no other inverter.
 
-.. list-table::
+.. list-table:: Chains of final-1
    :header-rows: 1
    :widths: 18 18 18 22 24
 
@@ -406,11 +444,14 @@ inverting output, so every stage inverts the data and a chain of odd length inve
      - 79
      - inverted
 
-The lengths are those of the flow's chain list of final-1, traced again through the routed netlist
-in run views-1. scan_en selects scan_clk at the roots of core_clk, line_clk and reg_clk and holds
-every regional gate open. The clock multiplexers are plain cells, so scan_en may change only while
-all four clocks are stopped by the chip's clock controller, to avoid a runt pulse at a clock root.
-A shift sequence is therefore:
+The lengths are those of the flow's chain list of final-1. The RTL of final-2 adds a register copy
+of each port's SDU and codeword counters, so its chains are longer, and run views-1 gives their
+lengths from the chain list of final-2.
+
+scan_en selects scan_clk at the roots of core_clk, line_clk and reg_clk and holds every regional
+gate open. The clock multiplexers are plain cells, so scan_en may change only while all four clocks
+are stopped by the chip's clock controller, to avoid a runt pulse at a clock root. A shift sequence
+is therefore:
 
 #. Stop all four clocks.
 #. Set scan_en to 1.
@@ -420,9 +461,9 @@ A shift sequence is therefore:
 
 In shift mode ``pt_out`` shows chain data and not the delayed ``pt_in``. The shift of all 16
 chains has been simulated on the routed netlist of final-1 (Reghin-TCF verification, scan shift
-simulation). Capture and test patterns have not been simulated. On final-1, shift mode still misses
-hold by up to 112.9 ps at SS, because line_clk and reg_clk reach their registers before core_clk
-when scan_clk drives all three, and the ECO stage delays those two roots.
+simulation). Capture and test patterns have not been simulated. On final-1 shift mode missed hold
+by up to 112.9 ps at SS, because line_clk and reg_clk reached their registers before core_clk when
+scan_clk drove all three. The shift-mode timing of final-2 comes from its sign-off run.
 
 Host procedure
 ==============
@@ -440,8 +481,9 @@ are unknown until written. For each port the host:
    count has changed.
 
 To stop a port the host clears LIT and waits for STATUS.RUNNING to fall, which happens at the next
-codeword boundary. Queued SDUs stay, and a port lit again starts at the next strobe. The host reads
-FLAGS and MAP_ERROR_COUNT to see maps that do not fit the frame, and clears FLAGS by writing ones.
+codeword boundary. Queued SDUs stay, and a port lit again starts at the first strobe after RUNNING
+rises. The host reads FLAGS and MAP_ERROR_COUNT to see maps that do not fit the frame, and clears
+FLAGS by writing ones.
 
 Pass-through
 ============
@@ -494,31 +536,33 @@ straps at a pitch of 1.6 um cross the SRAMs' M4 supply pins.
 The drop analysis assumes that the chip feeds the block from its own horizontal M8 straps, which
 cross the block every 20 um for each rail, the VSS straps half a pitch from the VDD straps, with a
 via at each crossing with an M7 strap of the same net. Sign-off takes those crossings as ideal
-sources: 120 for VDD and 135 for VSS, listed by ``scripts/power_sources.tcl`` from the floorplan.
-With 158 mW from the workload run, in which each of the 16 queue SRAMs counts 2.0 mW and each of the
-8 map SRAMs 0.3 mW, the worst static drop on final-1 is 2.47% on VDD and 2.70% on VSS at 0.7 V,
-against 3% (run signoff-1). The chip's grid must hold its own drop to the block's M7 straps within
-the chip's share, since the drops of the levels add.
+sources, 120 for VDD and 135 for VSS, listed by ``scripts/power_sources.tcl`` from the floorplan.
+The power is that of the workload run, in which each of the 16 queue SRAMs counts 2.0 mW and each
+of the 8 map SRAMs 0.3 mW. At 158 mW the worst static drop on final-1 is 2.47% on VDD and 2.70% on
+VSS at 0.7 V, against 3% (run signoff-1). The chip's grid must hold its own drop to the block's M7
+straps within the chip's share, since the drops of the levels add.
 
 Fed instead at bumps 50 um apart on M7 alone, the same layout dropped 8.5% on VDD and 15.8% on VSS
-(sign-off's drop analysis on final-1, recorded with commit 2c8a87e). The cause lies in the feed points and not in the
-grid. The grid is alike on the two rails: 15 M7 straps each, 234 M5 straps each, 36 and 37 M6
-straps, 7,165 stacked vias from M2 to M5 each, and 501 and 516 via arrays from M6 to M7 (run
-views-1). The VSS bump lattice was offset by half a pitch, so on this outline it left 9 VSS bumps
-against 16 for VDD, and points of the outline up to 50 um from the nearest VSS bump against 37 um
-for VDD.
-Each VSS bump therefore carried 1.78 times the current of a VDD bump, close to the ratio of the two
-drops (1.86).
+(sign-off's drop analysis on final-1, recorded with commit 2c8a87e). The cause lies in the feed
+points and not in the grid, which is alike on the two rails. On final-1 each rail had 15 M7 straps
+and 234 M5 straps, with 36 and 37 M6 straps, 7,165 stacked vias from M2 to M5 each, and 501 and
+516 via arrays from M6 to M7. The VSS bump lattice was offset by half a pitch, so on this outline
+it left 9 VSS bumps against 16 for VDD, and points of the outline up to 50 um from the nearest VSS
+bump against 37 um for VDD. Each VSS bump therefore carried 1.78 times the current of a VDD bump,
+close to the ratio of the two drops (1.86).
 
 Estimates and limits
 ====================
 
 The SRAM timing views are typical only and are derated by 10% at every corner, so every timing
-figure that rests on them is an estimate: the clock insertion figures, which include the SRAM
-clock pins, the timing models and the constraints' mean arrivals. The following were not checked:
+figure that rests on them is an estimate. These are the clock insertion figures, which include
+the SRAM clock pins, the timing models and the constraints' mean arrivals. The following were not
+checked:
 
 * the chip's own grid and bumps, the resistance of the M8 straps and of their vias to M7, current
   density and dynamic drop;
-* pin access through the abstract's obstructions in a chip route;
-* scan capture and test patterns;
-* shift-mode clock figures of the released layout, which the ECO stage will change.
+* pin access through the abstract's obstructions in a chip route, and a chip-level read of the GDS
+  with the SRAM layouts merged;
+* the timing models against the flat netlist at the typical and fast corners beyond the ports of
+  `Timing models`_;
+* scan capture and test patterns.

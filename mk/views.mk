@@ -75,13 +75,14 @@ $(VIEWS)/reghin_tcf_%.sdc: $(VIEW_TIMING_INPUTS) scripts/views_sdc.tcl
 # checks of the views as the chip reads them
 $(VIEW_WORK)/lef.passed: $(VIEWS)/reghin_tcf.lef scripts/views_check_lef.tcl
 	$(call run_logged,$(VIEW_ENV) VIEW_LEF=$< $(OPENROAD) scripts/views_check_lef.tcl,check_lef)
-	@tail -n 1 $(VIEW_WORK)/check_lef.log > $@
+	@grep '^views check passed' $(VIEW_WORK)/check_lef.log > $@
 
 $(VIEW_WORK)/%.passed: $(VIEWS)/reghin_tcf_%.sdc $(VIEWS)/reghin_tcf.v $(VIEW_TIMING_INPUTS) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/reghin_tcf_$(corner).spef) scripts/views_check.tcl
 	$(call run_logged,$(VIEW_ENV) VIEW_CORNER=$(call view_corner,$*) VIEW_NETLIST=$(VIEWS)/reghin_tcf.v \
 		VIEW_SPEF=$(VIEWS)/reghin_tcf_$(call view_corner,$*).spef VIEW_SDC=$< VIEW_LOG=$(VIEW_WORK)/check_$*.read \
 		sta -no_init -no_splash -exit -threads $(NUM_CORES) scripts/views_check.tcl,check_$*)
+	@grep -q '^views check passed' $(VIEW_WORK)/check_$*.log
 	@grep -E '^(worst|views check)' $(VIEW_WORK)/check_$*.log | paste -sd ' ' > $@
 
 # the Liberty models timed as the chip would time them, beside sign-off's slacks of the same ports

@@ -17,20 +17,27 @@ foreach message $messages {
   lappend failures "constraints: $message"
 }
 
-# parasitics on every net that has a load; the clock tree's dummy loads and the two unread
-# address bits drive nothing
+# parasitics, whole, on every net that has a load; the clock tree's dummy loads and the two
+# unread address bits drive nothing
 log_begin $log
 report_parasitic_annotation -report_unannotated
 log_end
 set handle [open $log]
 set annotation [read $handle]
 close $handle
-set unannotated 0
-if {![regexp {Found \d+ unannotated drivers\.\n(.*?)Found} $annotation -> names]} {
+# each section lists its drivers one space in, and a partly annotated driver's missing loads deeper
+set drivers {}
+if {[regexp {Found \d+ unannotated drivers\..*Found \d+ partially unannotated drivers\.} $annotation]} {
+  foreach line [split $annotation \n] {
+    if {[regexp {^ (\S+)$} $line -> name]} {
+      lappend drivers $name
+    }
+  }
+} else {
   lappend failures "parasitic annotation: report not understood"
-  set names {}
 }
-foreach name $names {
+set unannotated 0
+foreach name $drivers {
   set pin [get_pins -quiet $name]
   if {$pin ne ""} {
     set net [get_nets -quiet -of_objects $pin]
@@ -47,7 +54,7 @@ foreach name $names {
   }
 }
 if {$unannotated > 0} {
-  lappend failures "parasitics: $unannotated drivers of loaded nets without parasitics"
+  lappend failures "parasitics: $unannotated drivers of loaded nets without parasitics or with part of them"
 }
 
 # every endpoint constrained and every register clocked; ports without a delay are listed only

@@ -6,7 +6,6 @@ set ::clock_tree_built 1
 
 # write_timing_model counts an outside driver on a clock port into every arc, so the model is
 # written with ideal port transitions and the chip's own drivers are timed at the chip
-rename set_driving_cell outside_driving_cell
 proc set_driving_cell {args} {}
 read_sdc $::env(PROJECT_DIR)/constraints/reghin_tcf_func.sdc
 
