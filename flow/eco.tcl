@@ -11,6 +11,11 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# without a parasitics source the repair times every net it changes with a wire-load model (EST-0027),
+# which put hold at -319 ps on a path that the extraction gave -2.5 ps: changed nets are estimated
+# from their global route instead, and the rest keep the extracted values
+est::set_parasitics_src detailed_routing
+
 # where every cell stood and what it was, so that changed cells can be found after the repair
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -47,7 +52,7 @@ proc mux_output {clock} {
 set_case_analysis 0 [get_ports scan_en]
 foreach clock {core_clk line_clk reg_clk} {
   set pins [get_pins -of_objects [all_registers -clock [get_clocks $clock] -edge_triggered] -filter "is_clock"]
-  set below($clock) [expr {[mean_arrival $pins] - [get_property [mux_output $clock] arrival_max_rise]}]
+  set ::below($clock) [expr {[mean_arrival $pins] - [get_property [mux_output $clock] arrival_max_rise]}]
 }
 set_case_analysis 1 [get_ports scan_en]
 proc shift_mean {clock} {
@@ -146,7 +151,24 @@ if {[llength $changed] > 0} {
   global_route -end_incremental
   puts "eco: [dict size $dirty] nets routed again"
 
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 30 -verbose 1
+  # a pin that loses its access point stops the router (DRT-1231), on nets that were not touched
+  # too: that pin's net loses its wires as well and the route is run again
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 30 -verbose 1} message]} {
+      break
+    }
+    if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+      error $message
+    }
+    set split [string last / $pin_name]
+    set net [[[$block findInst [string range $pin_name 0 [expr {$split - 1}]]] findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    puts "eco: [$net getName] routed again for $pin_name"
+    global_route -start_incremental
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+  }
   filler_placement $::env(FILL_CELLS)
 }
 

@@ -9,14 +9,14 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set chain_file $::env(SCAN_CHAIN_FILE)
 set chains {}
-set domain_of [dict create]
+set ::domain_of [dict create]
 set input [open $chain_file]
 while {[gets $input line] >= 0} {
   if {[regexp {^chain (\d+) (\S+) (\d+)$} $line -> index domain length]} {
     lappend chains [list $index $domain {}]
   } else {
     lset chains end 2 [concat [lindex $chains end 2] [list $line]]
-    dict set domain_of $line [lindex $chains end 1]
+    dict set ::domain_of $line [lindex $chains end 1]
   }
 }
 close $input
@@ -139,7 +139,7 @@ set dbu [$block getDbUnitsPerMicron]
 set_case_analysis 0 [get_ports scan_en]
 foreach clock {core_clk line_clk reg_clk} {
   set pins [get_pins -of_objects [all_registers -clock [get_clocks $clock] -edge_triggered] -filter "is_clock"]
-  set below($clock) [expr {[mean_arrival $pins] - [get_property [mux_output $clock] arrival_max_rise]}]
+  set ::below($clock) [expr {[mean_arrival $pins] - [get_property [mux_output $clock] arrival_max_rise]}]
 }
 set_case_analysis 1 [get_ports scan_en]
 proc shift_mean {clock} {
