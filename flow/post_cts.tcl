@@ -65,7 +65,7 @@ proc chain_order {index} {
   return $order
 }
 
-set output [open $chain_file w]
+set output [open $chain_file.part w]
 set same_leaf 0
 set same_leaf_before 0
 set hops 0
@@ -116,6 +116,10 @@ foreach chain $chains {
   }
 }
 close $output
+if {$hops == 0} {
+  error "no scan chain read from $chain_file"
+}
+file rename -force $chain_file.part $chain_file
 puts "scan chains reordered by leaf: $same_leaf of $hops hops under one leaf buffer, $same_leaf_before before"
 
 # shift-mode balance: scan_clk reaches the line_clk and reg_clk trees through the scan leg (B1)
