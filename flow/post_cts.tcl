@@ -2,7 +2,6 @@
 # again before repair; the flow's own SDC leaves scan_en free, so shift paths get hold repair too
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/constraints/reghin_tcf_flow.sdc
-estimate_parasitics -placement
 
 # each chain is reordered so that flops under one leaf buffer follow each other: a hop then sees
 # no skew and needs no hold buffer. groups keep the order of their first flop in the placed chain
@@ -121,6 +120,10 @@ if {$hops == 0} {
 }
 file rename -force $chain_file.part $chain_file
 puts "scan chains reordered by leaf: $same_leaf of $hops hops under one leaf buffer, $same_leaf_before before"
+
+# the chains were changed in the database behind the timer's back, so parasitics are estimated
+# only now
+estimate_parasitics -placement
 
 # shift-mode balance: scan_clk reaches the line_clk and reg_clk trees through the scan leg (B1)
 # of their root multiplexers, and that leg is delayed until each domain's mean insertion under
