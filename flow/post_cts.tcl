@@ -1,5 +1,12 @@
+source $::env(FLOW_DIR)/sram_clocks.tcl
+estimate_parasitics -placement
+
 # port budgets count from the clock arrival once the tree exists, so the constraints are read
-# again before repair; the flow's own SDC leaves scan_en free, so shift paths get hold repair too
+# again before repair; the flow's own SDC leaves scan_en free, so shift paths get hold repair too.
+# the func constraints of the earlier stages hold scan_en at 0, which stops scan_clk at the root
+# multiplexers: left in place, scan_clk had no arrival to count the scan ports' budgets from, and
+# the repair saw a 375 ps hold miss at every scan input
+unset_case_analysis [get_ports scan_en]
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/constraints/reghin_tcf_flow.sdc
 
