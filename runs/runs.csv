@@ -12,3 +12,10 @@ grt-2,66b6a46,global route and repair,,156.0 x 179.0,61,-125.3,-0.78,,0,,16941,f
 drt-2,66b6a46,detailed route,,156.0 x 179.0,61,,,,0,27,16941,all 64 passes in 2 h 10 min; the 27 markers left are Rect Only on M5 of the trunk nets
 final-1,66b6a46,fill and extraction,87040,156.0 x 179.0,61,-170.5,-1.33,-5.1,0,27,16941,trunk report within every limit (316.1 ps insertion and 66.8 ps skew); IR drop 2.47% and 2.70% at the chip's M8 straps; whole sign-off run made on this layout
 signoff-1,66b6a46,whole sign-off run on final-1,87040,156.0 x 179.0,61,-170.5,-1.33,-112.9,0,27,16941,SIGNOFF OPEN: 23 checks pass; routing drc slack clocks electrical open and listed in signoff/pending
+place-4,3a4de35,detailed placement (discarded),,156.0 x 179.0,,-88.8,,,,,,flow of 609c4e1; the 13-level OR carry chains of the SDU counters stayed up to 75 um north of their stripe; the placement hook now follows a port's register cones to a fixpoint (03bffd7)
+synth-3,3a4de35,synthesis,72464,,,,,,,,14365,four port_line_reset registers kept; release run of make signoff from a clean checkout of 053946d
+place-5,3a4de35,detailed placement,,156.0 x 179.0,57,+8.5,0.00,,,,15792,hook moved 1728 port cells and 6740 cone cells to within 4 um of their stripe (farthest 88.7 um on port 0)
+cts-3,3a4de35,clock tree (stopped),,156.0 x 179.0,,,,,,,,post-CTS hook stopped: a variable shared by its procedures was local because the flow sources hooks inside a procedure (fixed in f2ba720)
+cts-4,3a4de35,clock tree (stopped),,156.0 x 179.0,,,,,,,,cts-3 had emptied the chain list before it stopped and no chain was reordered; stopped by hand; the list is now written whole or not at all (b5954c5)
+cts-5,3a4de35,clock tree (stopped),,156.0 x 179.0,,,,,,,,chains reordered (11052 of 12407 hops under one leaf buffer against 3881) then EST-0104 on the first timing update; parasitics now estimated after the reorder (2bac5e4)
+cts-6,3a4de35,clock tree and repair (discarded),,156.0 x 179.0,57,,,-299.3,,,16051,setup met with its 45 ps margin; 2957 hold buffers; scan inputs 375 ps short of hold because scan_en's case analysis from the func constraints hid scan_clk's arrival; all 40 SRAM clock pins left unconnected since bfe5aa4; both fixed in post_cts.tcl
