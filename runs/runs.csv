@@ -19,3 +19,5 @@ cts-3,3a4de35,clock tree (stopped),,156.0 x 179.0,,,,,,,,post-CTS hook stopped: 
 cts-4,3a4de35,clock tree (stopped),,156.0 x 179.0,,,,,,,,cts-3 had emptied the chain list before it stopped and no chain was reordered; stopped by hand; the list is now written whole or not at all (b5954c5)
 cts-5,3a4de35,clock tree (stopped),,156.0 x 179.0,,,,,,,,chains reordered (11052 of 12407 hops under one leaf buffer against 3881) then EST-0104 on the first timing update; parasitics now estimated after the reorder (2bac5e4)
 cts-6,3a4de35,clock tree and repair (discarded),,156.0 x 179.0,57,,,-299.3,,,16051,setup met with its 45 ps margin; 2957 hold buffers; scan inputs 375 ps short of hold because scan_en's case analysis from the func constraints hid scan_clk's arrival; all 40 SRAM clock pins left unconnected since bfe5aa4; both fixed in post_cts.tcl
+cts-7,3a4de35,clock tree and repair,,156.0 x 179.0,,,,+10.0,,,,setup met with its 45 ps margin and hold with its 10 ps margin; 3716 hold buffers (11415 in cts-2); shift-mode means line_clk 380.0 ps and reg_clk 383.2 ps against 377.2 ps (6 and 10 delay buffers); 11052 of 12407 hops under one leaf buffer
+grt-3,3a4de35,global route and repair,,156.0 x 179.0,59,+44.0,0.00,0 violations,0,,16386,after the reroute that follows repair (grt-2: -125.3 ps); 124 hold buffers; 285 to 321 nets over each queue row
