@@ -79,14 +79,14 @@ foreach clock {line_clk reg_clk} {
     set best_master $original
     set best_error [expr {abs($target - [shift_mean $clock])}]
     foreach master $sizes {
-      replace_cell [sta::db_inst_to_sta $inst] $master
+      replace_cell [$inst getName] $master
       set error [expr {abs($target - [shift_mean $clock])}]
       if {$error < $best_error} {
         set best_master $master
         set best_error $error
       }
     }
-    replace_cell [sta::db_inst_to_sta $inst] $best_master
+    replace_cell [$inst getName] $best_master
     if {$best_master ne $original} {
       incr changes
     }
