@@ -11,9 +11,15 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# without a parasitics source the repair times every net it changes with a wire-load model (EST-0027),
-# which put hold at -319 ps on a path that the extraction gave -2.5 ps: changed nets are estimated
-# from their global route instead, and the rest keep the extracted values
+# the repair estimates the nets that it changes from their global route, and the rest keep their
+# extracted values. without a parasitics source it timed changed nets by a wire-load model
+# (EST-0027), which put hold at -319 ps where the extraction gave -2.5 ps, and with that source
+# but no global route loaded it crashed in repair_design
+if {[info exists ::env(FASTROUTE_TCL)]} {
+  source $::env(FASTROUTE_TCL)
+}
+source $::env(FLOW_DIR)/global_route.tcl
+global_route
 est::set_parasitics_src detailed_routing
 
 # where every cell stood and what it was, so that changed cells can be found after the repair
