@@ -11,16 +11,6 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# the repair estimates the nets that it changes from their global route, and the rest keep their
-# extracted values. without a parasitics source it timed changed nets by a wire-load model
-# (EST-0027), which put hold at -319 ps where the extraction gave -2.5 ps, and with that source
-# but no global route loaded it crashed in repair_design
-if {[info exists ::env(FASTROUTE_TCL)]} {
-  source $::env(FASTROUTE_TCL)
-}
-source $::env(FLOW_DIR)/global_route.tcl
-global_route
-est::set_parasitics_src detailed_routing
 
 # where every cell stood and what it was, so that changed cells can be found after the repair
 set block [ord::get_db_block]
@@ -102,8 +92,20 @@ foreach clock {line_clk reg_clk} {
 }
 unset_case_analysis [get_ports scan_en]
 
-# repair: sizing and threshold swaps first, buffers only for what they leave
+# repair: sizing and threshold swaps first, buffers only for what they leave. design repair runs
+# on the extracted values alone, because with the global route as the source of changed nets it
+# stopped on nets whose loads share a routing cell (RSZ-0074)
 repair_design -verbose
+
+# timing repair estimates the nets that it changes from their global route, and the rest keep
+# their extracted values. without a parasitics source it timed changed nets by a wire-load model
+# (EST-0027), which put hold at -319 ps where the extraction gave -2.5 ps
+if {[info exists ::env(FASTROUTE_TCL)]} {
+  source $::env(FASTROUTE_TCL)
+}
+source $::env(FLOW_DIR)/global_route.tcl
+global_route
+est::set_parasitics_src detailed_routing
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap" -verbose
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
