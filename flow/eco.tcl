@@ -126,9 +126,10 @@ puts "eco: [llength $changed] new or resized cells"
 if {[llength $changed] > 0} {
   # a site of padding keeps a new cell from taking a neighbour's pin access
   remove_fillers
-  set_placement_padding -instances $changed -left 1 -right 1
+  set padded [lmap inst $changed {sta::find_instance [$inst getName]}]
+  set_placement_padding -instances $padded -left 1 -right 1
   detailed_placement
-  set_placement_padding -instances $changed -left 0 -right 0
+  set_placement_padding -instances $padded -left 0 -right 0
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
