@@ -124,16 +124,18 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $changed] new or resized cells"
 
 if {[llength $changed] > 0} {
-  # a site of padding keeps a new cell from taking a neighbour's pin access
+  # with a site of padding the legaliser found no place for five of seven changed cells beside
+  # their locked neighbours (DPL-0036); where it still finds none, every cell may move
   remove_fillers
-  set padded [lmap inst $changed {sta::find_instance [$inst getName]}]
-  set_placement_padding -instances $padded -left 1 -right 1
-  detailed_placement
-  set_placement_padding -instances $padded -left 0 -right 0
+  set legal [expr {![catch detailed_placement message]}]
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
+  }
+  if {!$legal} {
+    puts "eco: $message, legalised again with every cell free"
+    detailed_placement
   }
 
   # nets on a new, resized or moved cell lose their wires and are routed again
