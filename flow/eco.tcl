@@ -111,7 +111,9 @@ repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_state "after repair, before placement"
 
-# only new and changed cells move: the rest is locked around the legaliser
+# only new and changed cells move: the rest is locked around the legaliser. fill comes out first,
+# since a locked filler stays, and left no room for five of seven changed cells (DPL-0036)
+remove_fillers
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -124,9 +126,6 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $changed] new or resized cells"
 
 if {[llength $changed] > 0} {
-  # with a site of padding the legaliser found no place for five of seven changed cells beside
-  # their locked neighbours (DPL-0036); where it still finds none, every cell may move
-  remove_fillers
   set legal [expr {![catch detailed_placement message]}]
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -134,6 +133,7 @@ if {[llength $changed] > 0} {
     }
   }
   if {!$legal} {
+    # where the legaliser still finds no place, every cell may move
     puts "eco: $message, legalised again with every cell free"
     detailed_placement
   }
@@ -180,8 +180,8 @@ if {[llength $changed] > 0} {
     }
     global_route -end_incremental
   }
-  filler_placement $::env(FILL_CELLS)
 }
+filler_placement $::env(FILL_CELLS)
 
 global_connect
 check_placement
