@@ -637,44 +637,40 @@ legalization, which ignores fences, is switched off. All pins are placed fixed b
 Results of placement
 --------------------
 
-Run place-3 took the RTL of commit 4dfcdad through synthesis, floorplan, scan insertion, global
-and detailed placement. Timing is at SS with the func constraints, placement parasitics and ideal
-clocks, and no setup repair ran after the floorplan. Run cts-1, the ``make cts`` of commit
-c5f7854, built the first clock tree on the placement of commit c9df85c (run place-2) and repaired
-setup and hold in both modes.
+Run place-5 took the RTL of commit 3a4de35 through synthesis, floorplan, scan insertion, global
+and detailed placement, as the first stages of the release run final-2. Timing is at SS with the
+func constraints, placement parasitics and ideal clocks. Run cts-7 built the tree on it and
+repaired setup and hold in both modes with the flow's constraints (scan_en free), and grt-3 routed
+it globally and repaired it again. Both repairs hold a setup margin of 45 ps and a hold margin of
+10 ps, from the measured optimism of the global-route estimate in final-1 (run correlation-1).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
    * - Figure
-     - place-3
-     - cts-1
+     - place-5
+     - cts-7
+     - grt-3
    * - core_clk worst setup slack
-     - +18.3 ps, TNS 0
-     - -0.7 ps
-   * - line_clk worst setup slack
-     - +273.8 ps
-     -
-   * - reg_clk worst setup slack
-     - +647.6 ps
-     -
+     - +8.5 ps, TNS 0
+     - met with the 45 ps margin
+     - +44.0 ps after the reroute
    * - Worst hold slack
      - not run
-     - -83.9 ps, after 12,937 hold buffers
-   * - Cells
-     - 79,975 with scan and repair
+     - met with the 10 ps margin
+     - no violation
+   * - Hold buffers added
      -
+     - 3,716
+     - 124
    * - Utilization
-     - 53.0% before scan, 56.3% with it
+     - 57%
      -
-   * - SLVT cells
-     - 6,079, 7.6%
-     -
+     - 59%
 
-The worst core_clk path of place-3 runs from the builder's header_pop register to frame_bytes.
-Most of the hold buffers of cts-1 sit on scan paths, and the worst hold path ends at port 0's
-ingress counters, whose far leaf skews them against their chain neighbours (`Clock tree`_).
+The placement hook moved 1,728 port cells and the 6,740 cells of logic that feeds only them to
+within 4 um of their stripes. The farthest move was 88.7 um, on port 0.
 
 Results of routing
 ------------------
