@@ -675,46 +675,47 @@ within 4 um of their stripes. The farthest move was 88.7 um, on port 0.
 Results of routing
 ------------------
 
-Run final-1 took the RTL of commit 66b6a46 with the flow of commit 9ebcfde through global and
-detailed routing, fill and extraction. Timing is at SS and FF with the extracted parasitics and
-the flow's constraints.
+Run final-2 is the release run: ``make signoff`` from a clean checkout, RTL of commit 3a4de35,
+flow of commit 69ba5d1 up to the routed layout. Timing is at SS and FF with the extracted
+parasitics and the flow's constraints. final-1 (RTL of 66b6a46, flow of 9ebcfde) is the run before
+it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 46 27 27
 
    * - Figure
      - final-1
+     - final-2
    * - Global route overflow
      - none
+     - none
    * - Nets over the queue SRAM rows, ports 0 to 3
-     - 302, 286, 277, 330, nearly all on M6
+     - 302, 286, 277, 330
+     - 321, 308, 285, 310
    * - Detailed route markers
      - 27, all Rect Only on M5 of the trunk nets
-   * - DRC markers of the kit's deck
-     - 5 beside the trunk driver, on 65 of 323 windows
+     - none, after seven passes
    * - core_clk worst setup slack
      - -170.5 ps, 16 endpoints, TNS -1.33 ns
-   * - line_clk and reg_clk worst setup slack
-     - +173.5 ps and +4388 ps
-   * - Worst hold slack, func
+     - +40.2 ps
+   * - Worst hold slack
      - -5.1 ps at scan_in[9]
-   * - Cells without fill and taps
-     - 87,040, of which 13,697 hold buffers
-   * - Utilization
-     - 61%
+     - -7.2 ps at scan_in[13], before the ECO stage
+   * - Hold buffers
+     - 13,697
+     - 3,840
+   * - Cell area and utilization
+     - 16,941 um2, 61%
+     - 16,386 um2, 59%
 
-The sixteen failing endpoints are the top bits of the SDU counters of ports 0 and 1 and of port
-1's codeword counter. The counters' upper bits are reached through a chain of eleven OR gates, and
-the hook keeps the counters in their stripe while the register logic that reads them, and part of
-the chain, lie in the north band. Port 1's codeword counter is also fed by the single merged
-``port_line_reset`` register (`RTL freeze`_), at -24.1 ps. The trunk's non-default rule doubled
-the width on M5 as well as on M6 and M7. The router cannot join such an M5 wire to a via within
-the rect-only rule, and the deck refuses a wire whose width is an even multiple of the minimum
-where it runs against the layer's direction, so the rule must give M6 and M7 only, at three times
-the minimum width. The ECO stage on the routed database (``make eco``) gives the trunk the
-rule on M6 and M7 only, buffers the scan ports that meet logic directly, delays the line_clk and
-reg_clk roots to core_clk's mean insertion for shift mode, and repairs slew, setup and hold.
+The counters' read copies (`RTL freeze`_) and a placement hook that takes each port's register
+logic with its registers removed final-1's setup miss. The trunk's non-default rule now gives M6
+and M7 only, at three times the minimum width and spacing, since a double-width M5 wire cannot
+join a via within the rect-only rule and the deck refuses a width that is an even multiple of the
+minimum. The ECO stage (``make eco``) repairs what the routed layout leaves on its own extraction,
+legalises only the new and resized cells and routes their nets again. Runs closure-1,
+hold-classes-2 and correlation-2 give the figures class by class.
 
 Power grid
 ==========
