@@ -95,7 +95,8 @@ eco: final
 	echo "eco: inputs unchanged"; \
 	else rm -f $(ECO_RESULTS)/6_* $$stamp && \
 	$(ORFS_ECO) ECO_BASE_DIR=$(RESULTS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl run && \
-	$(ORFS_ECO) do-6_report do-gds && echo "$$sum" > $$stamp; fi
+	$(ORFS_ECO) do-6_report do-gds && \
+	$(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_names.tcl run && echo "$$sum" > $$stamp; fi
 
 # the trunk report of the released layout reads the ECO's database
 TRUNK_RESULTS ?= $(ECO_RESULTS)
