@@ -21,3 +21,6 @@ cts-5,3a4de35,clock tree (stopped),,156.0 x 179.0,,,,,,,,chains reordered (11052
 cts-6,3a4de35,clock tree and repair (discarded),,156.0 x 179.0,57,,,-299.3,,,16051,setup met with its 45 ps margin; 2957 hold buffers; scan inputs 375 ps short of hold because scan_en's case analysis from the func constraints hid scan_clk's arrival; all 40 SRAM clock pins left unconnected since bfe5aa4; both fixed in post_cts.tcl
 cts-7,3a4de35,clock tree and repair,,156.0 x 179.0,,,,+10.0,,,,setup met with its 45 ps margin and hold with its 10 ps margin; 3716 hold buffers (11415 in cts-2); shift-mode means line_clk 380.0 ps and reg_clk 383.2 ps against 377.2 ps (6 and 10 delay buffers); 11052 of 12407 hops under one leaf buffer
 grt-3,3a4de35,global route and repair,,156.0 x 179.0,59,+44.0,0.00,0 violations,0,,16386,after the reroute that follows repair (grt-2: -125.3 ps); 124 hold buffers; 285 to 321 nets over each queue row
+drt-3,3a4de35,detailed route,,156.0 x 179.0,59,,,,0,0,16386,seven passes in 1 h 18 min with no marker (drt-2: 27 after 64 passes)
+final-2,3a4de35,fill and extraction,,156.0 x 179.0,59,+40.2,0.00,-7.2,0,0,16386,release run; one slew violation; trunk report: skew 87.2 ps over 80 and shift-mode spread 31.2 ps over 30
+eco-9,3a4de35,ECO on final-2,,156.0 x 179.0,59,+40.2,0.00,+5.0,0,0,,eco-3 to eco-8 stopped on faults of the script (runs/eco-2.rst); 7 new or resized cells and 12 nets routed again; slew 0; 14 nets renamed that shared an instance's name
