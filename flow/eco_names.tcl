@@ -15,6 +15,23 @@ foreach net [$block getNets] {
     incr renamed
   }
 }
+
+# a port's net carries the port's name, or the netlist joins the port to another net of that
+# name: the scan port buffers of the stitching left each scan_in port on a net of the buffer's
+# name and the name scan_in[N] on the buffer's output
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $name} {
+    continue
+  }
+  set other [$block findNet $name]
+  if {$other ne "NULL"} {
+    $other rename ${name}_internal
+  }
+  $net rename $name
+  incr renamed
+}
 puts "eco names: $renamed nets renamed"
 
 write_db $results/6_final.odb

@@ -91,3 +91,20 @@ net that shares a name with an instance (14 in final-2) and writes the netlist, 
 parasitics again. The hook itself still gives both the same name, because changing it would
 rebuild the tree and every stage after it. The next full run should give the nets names of their
 own in ``flow/post_cts.tcl``.
+
+The first sign-off run on the renamed layout then failed its structure check on the scan ports:
+
+.. code-block:: text
+
+   fail undriven: 16 undriven nets and pins not listed under [[allow]] what = "undriven": hold16179.A, hold17439.A, hold17564.A, hold17565.A, scan_in_0_port_buffer.A and 11 more
+   fail drivers: 16 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_in[0], scan_in[10], scan_in[11], scan_in[12], scan_in[13] and 11 more
+
+The stitching's port buffers had left each scan_in port on a net of the buffer's name, and the
+name ``scan_in[N]`` on the buffer's output net. A netlist joins a port to the net of its name, so
+the written netlist drove that net from both the port and the buffer, and left the buffer's input
+undriven. The layout itself was connected as intended: LVS, which traces the GDS, passed. The
+views' load check saw the same fault as 16 scan_in nets with part of their parasitics.
+``flow/eco_names.tcl`` now also gives every port's net the port's name, moving the name of any
+other net that holds it to ``<name>_internal`` (32 nets renamed in final-2, 46 with the first
+step). The scan shift simulation had passed on the netlist before this renaming, because both
+drivers of each such net carried the same value.
