@@ -194,3 +194,55 @@ buffers of their own and carry the macros' large pin load, and one queue-data fl
 243.7 ps. Among the flops alone the spread is 72.6 ps. The spread of the three shift-mode means is
 31.2 ps against 30 ps (core_clk 344.8, line_clk 330.0 and reg_clk 361.2 ps), because the post-CTS
 hook balanced the placement estimate, and the ECO stage trims it on the extraction.
+
+Sign-off of the released layout
+-------------------------------
+
+The ECO stage (runs/eco-2.rst) repaired the one slew violation and the hold miss at scan_in[13],
+and renamed the nets that made the netlist ill formed. ``signoff run signoff/reghin_tcf.toml``
+then ran on its database in the release checkout (signoff-2), beside the views (runs/views-1.rst),
+the trunk report, the scan shift of all 16 chains (passed), the unit bench and the four-state
+check (both passed).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Class
+     - final-1 (signoff-1)
+     - final-2 (signoff-2)
+   * - 1, core_clk setup at SS
+     - -170.5 ps
+     - +40.2 ps
+   * - 3, port reset register
+     - -24.1 ps, one merged register
+     - four registers, no miss
+   * - 4, shift hold between the domains
+     - -112.9 ps, output hold -92.8 ps
+     - none between the domains; -4.3 ps at FF on register-port inputs
+   * - 4, shift-mode spread of the tree means (trunk report)
+     - 232 ps at the tree stage
+     - 8.3 ps
+   * - 5, hold buffers
+     - 13,697
+     - 3,840
+   * - 6, route markers
+     - 27
+     - none
+   * - 7, electrical
+     - 102 pins over the slew limit, 7 scan ports without a buffer
+     - passes
+   * - func hold at FF
+     - -5.1 ps
+     - +4.9 ps
+
+Two new misses remain, and neither was seen before this run. Shift-mode hold misses by 3.6 to
+4.3 ps on 12 register-port inputs, because sign-off budgets every data input against scan_clk in
+shift mode while the flow's constraints give the data ports no budget against scan_clk, so no
+repair timed those paths. A scan chain ends on the first stage of port 3's line FIFO write pointer
+synchroniser. The post-CTS reorder moves such a flop off the chain's end only when the register
+that launches its D pin drives it directly, and here a hold buffer stands between them. Both
+fixes are in the flow (budgets in the flow's constraints, a buffer-following end rule in
+``flow/post_cts.tcl``) and need a new run from the tree stage, which this release did not make.
+The trunk report's core_clk skew of 87.2 ps misses its 80 ps limit because of port 1's map SRAM
+clock pins. No second or third attempt was made on any of the three.
