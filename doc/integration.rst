@@ -8,9 +8,9 @@ upstream receiver's 272-bit bus from its south edge to its north edge. Its ports
 given in Reghin-TCF interface, and its behaviour in Reghin-TCF specification. The block is not
 signed off. The open items stand in the README, and every figure below names the run that made it.
 
-The released layout is the ECO stage's database of run final-2. Figures of the earlier routed
-layout of final-1 are named as such, and stand until the views run on final-2 (run views-1)
-replaces them.
+The released layout is the ECO stage's database of run final-2, and run views-1 made its views.
+Figures of the earlier routed layout of final-1 are named as such where final-2 has not replaced
+them.
 
 Views
 =====
@@ -160,7 +160,7 @@ arrival is a plain number of each corner. An input delay is the budget plus the 
 an output delay is the budget less it. An integrator who moves the block's clocks keeps these
 numbers in step with the block's insertion.
 
-.. list-table:: Mean clock arrival at the registers on final-1, in ps
+.. list-table:: Mean clock arrival at the registers on final-2 (run views-1), in ps
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -169,21 +169,21 @@ numbers in step with the block's insertion.
      - TT
      - FF
    * - core_clk
-     - 266.5
-     - 209.3
-     - 179.1
+     - 261.4
+     - 205.1
+     - 175.5
    * - line_clk
-     - 131.5
-     - 99.1
-     - 81.8
+     - 131.0
+     - 98.9
+     - 81.6
    * - reg_clk
-     - 76.2
-     - 57.0
-     - 46.7
+     - 78.3
+     - 58.2
+     - 47.4
    * - scan_clk, shift mode
-     - from run views-1
-     - from run views-1
-     - from run views-1
+     - 320.6
+     - 242.5
+     - 200.3
 
 The mean arrival is taken midway between the early and late arrival of each register's clock pin,
 SRAM clock pins left out. A plain number counts from the mean, while sign-off counts from the
@@ -240,7 +240,7 @@ the clock root, in which scan_en selects scan_clk.
 The chip's tree balances against each clock's mean insertion at SS, and the worst insertion bounds
 the spread. Both are late arrivals with the 5% derate, from the trunk report at SS with the
 extracted parasitics. The core_clk mean is the mean of the report's ten region means weighted by
-their 11,751 sinks, SRAM clock pins included, and its worst sink lies in port 2's ingress region.
+their 12,010 sinks, SRAM clock pins included, and its worst sink is port 1's map SRAM bank 1.
 
 .. list-table:: Insertion at SS, in ps
    :header-rows: 1
@@ -251,29 +251,35 @@ their 11,751 sinks, SRAM clock pins included, and its worst sink lies in port 2'
      - Worst
      - Run
    * - core_clk
-     - 287.7
-     - 316.1
-     - final-1, trunk report
+     - 282.3
+     - 330.9
+     - final-2, trunk report
    * - line_clk
-     - from final-2
-     - 160.2
-     - final-1, trunk report
+     - not reported
+     - 145.7
+     - final-2, trunk report
    * - reg_clk
-     - from final-2
-     - from final-2
-     - final-2
+     - 78.3
+     - not reported
+     - final-2, views-1 (mean arrival)
    * - scan_clk to core_clk registers
-     - from final-2
-     - from final-2
+     - 345.1
+     - 393.8
      - final-2, trunk report
    * - scan_clk to line_clk registers
-     - from final-2
-     - from final-2
+     - 347.4
+     - 352.0
      - final-2, trunk report
    * - scan_clk to reg_clk registers
-     - from final-2
-     - from final-2
+     - 353.4
+     - 355.2
      - final-2, trunk report
+
+In final-2 the core_clk skew is 87.2 ps across all regions and the pass-through, over the
+specification's 80 ps, because port 1's map SRAM clock pins arrive at 324.0 and 330.9 ps. Among
+the flops the spread is 72.6 ps. The line_clk skew is 10.7 ps and the regional gates' clock inputs
+lie within 2.2 ps of each other. The three shift-mode means lie within 8.3 ps of each other, and
+every sink of the three trees within 87.2 ps.
 
 On final-1 the core_clk skew was 66.8 ps across all regions and the pass-through, and the line_clk
 skew 32.1 ps. The regional gates' clock inputs lay within 3.0 ps of each other. In shift mode the

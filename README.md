@@ -11,42 +11,52 @@ trunk that feeds eight regional clock gates.
 
 <img src="runs/block.png" alt="layout of final-2" width="480">
 
-The routed layout of final-2 before its ECO stage (flow of commit 69ba5d1, RTL of 3a4de35), drawn
+The released layout of final-2, the ECO stage's database (commit @COMMIT@, RTL of 3a4de35), drawn
 by `scripts/block_image.py`: cells coloured by port and unit, the queue SRAM rows on the left,
 the pass-through column with the core_clk trunk and its eight regional gates in the middle, the
 map SRAMs and the line side on the right.
 
-The design is **not signed off**. The release run final-2 (`make signoff` from a clean checkout)
-has routed the block with no route marker, +40.2 ps of core_clk setup and one hold miss of
-7.2 ps at a scan input, which its ECO stage repairs. Its sign-off run had not ended when these
-figures were committed, so the sign-off items below are those of final-1 until it does. The run
-table is runs/runs.csv, each run has a short record under runs/, and runs/closure-1.rst follows
-final-2 class by class.
+**The design is not signed off.** Release v1.0 is the layout of run final-2, built by `make
+signoff` from a clean checkout. Its sign-off run (`signoff run signoff/reghin_tcf.toml`) ends
+@RESULT@, with these items open:
+
+@OPENITEMS@
+
+Every figure below comes from final-2 at commit @COMMIT@ unless the row names another run. The run
+table is runs/runs.csv, each run has a short record under runs/, runs/closure-1.rst follows
+final-2 class by class, and runs/signoff.csv holds the figures of its sign-off run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup slack at SS, extracted | 0 ps | +40.2 ps (final-1: -170.5 ps) | final-2 before the ECO (69ba5d1) |
-| hold slack, flow's constraints, SS and FF | 0 ps | -7.2 ps at scan_in[13], +5.0 ps on the ECO's estimate after repair | final-2, eco |
+| core_clk setup slack at SS, 5% OCV, 27 ps uncertainty | 0 ps | +40.2 ps (final-1: -170.5 ps) | signoff-2 |
+| line_clk and reg_clk setup slack at SS | 0 ps | +173.8 ps and +4317.3 ps | signoff-2 |
+| hold slack, func, SS to FF | 0 ps | +4.9 ps at FF | signoff-2 |
+| hold slack, shift | 0 ps | **-4.3 ps** at FF on 12 register-port inputs (final-1: -112.9 ps) | signoff-2 |
+| crossings | pass | **fails**: chain 14 ends on a synchroniser's first stage | signoff-2 |
+| structure, LVS, equivalence, bench, coverage, parasitics, electrical | pass | pass | signoff-2 |
+| DRC, clocks, IR drop, routing, power | as the specification | @LATE@ | signoff-2 |
 | global route overflow | none | none; 285 to 321 nets over each queue SRAM row | grt-3 |
-| detailed route markers | none | 0 after seven passes | drt-3 |
-| core_clk insertion delay | at most 350 ps | 330.9 ps worst, at a map SRAM | final-2, trunk report |
-| core_clk skew across regions and the pass-through | at most 80 ps | **87.2 ps** (72.6 ps among flops) | final-2, trunk report |
-| regional gate clock inputs | within 25 ps | 2.2 ps | final-2, trunk report |
-| line_clk insertion and skew | 350 ps and 80 ps | 145.7 ps and 10.7 ps | final-2, trunk report |
-| core_clk flops behind regional gates | at least 65% | 87.4% | final-2, trunk report |
-| shift-mode means of the three trees | within 30 ps | 31.2 ps before the ECO's trim | final-2, trunk report |
-| hold buffers | well under half of final-1's 13,697 | 3,840 | final-2, runs/hold-classes-2.rst |
-| outline | die at most 29,400 um2 | 29,356.6 um2, core 155.952 x 179.010 um | fixed in flow/floorplan.mk |
+| detailed route markers | none | none (final-1: 27) | drt-3, eco-9 |
+| core_clk insertion delay | at most 350 ps | 330.9 ps worst, at a map SRAM | trunk report |
+| core_clk skew across regions and the pass-through | at most 80 ps | **87.2 ps** (72.6 ps among flops) | trunk report |
+| regional gate clock inputs | within 25 ps | 2.2 ps | trunk report |
+| line_clk insertion and skew | 350 ps and 80 ps | 145.7 ps and 10.7 ps | trunk report |
+| core_clk flops behind regional gates | at least 65% | 87.4% | trunk report |
+| shift-mode tree means, spread and skew | 30 ps and 100 ps | 8.3 ps and 87.2 ps | trunk report |
+| hold buffers | well under final-1's 13,697 | 3,840 | runs/hold-classes-2.rst |
+| outline | die at most 29,400 um2 | 29,356.6 um2, core 155.952 x 179.010 um | flow/floorplan.mk |
 | utilization | 52% at the start | 57% placed, 59% routed | place-5, grt-3 |
-| codeword_line_cycles | at most 228 | 228 | sign-off bench, eab3e41 |
-| ingress_burst_cycles | at most 64 | 64 | sign-off bench, eab3e41 |
-| RTL coverage, lines and branches | 90% | 99.3% and 98.4% | run verify-3 on 5b1655f |
-| mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | run verify-3 |
+| codeword_line_cycles and ingress_burst_cycles | at most 228 and 64 | 228 and 64 | sign-off bench, eab3e41 |
+| RTL coverage, lines and branches | 90% | 99.3% and 98.4% | verify-3 (5b1655f) |
+| mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | verify-3 |
 | logic cells | about 50,000 planned, 100,000 locked ceiling | 72,464 at synthesis | synth-3 |
-| CI time | about 20 minutes | 26.9 minutes from a clean clone, on a machine busy with the release run | ci-3 on 053946d |
+| scan chains shifted | 16 | 16 of 16 on the released netlist | tests/scan |
+| hand-off views | load in a fresh timer | 7 of 7 load checks pass | views-1 |
+| CI time | about 20 minutes | 26.9 minutes from a clean clone, on a machine busy with the release run | ci-3 (053946d) |
 
 Clock figures rest on the SRAMs' typical-only timing views, so they are estimates. The trunk
-report is the project's own script (scripts/trunk_report.tcl), run with `make trunk-report`.
+report is the project's own script (scripts/trunk_report.tcl), run with `make trunk-report`, and
+its output for the released layout is runs/trunk_report.txt.
 
 ## Status
 
@@ -60,20 +70,19 @@ Closed:
   self-checking testbench of eleven runs. Sign-off's lock, design, bench, coverage and mutant
   checks pass, and run in CI.
 - The line FIFO unit bench at depths 6, 8 and 12, the four-state reset check in Icarus, and the
-  scan shift simulation of all 16 chains.
-- The flow from synthesis to a routed, filled and extracted database with no route marker, with
-  every class of final-1's misses fixed at its cause: counter read copies and a placement hook
-  that takes the counters' logic with them, repair margins from the measured estimate error, four
-  port reset registers, shift-mode balance of the three trees, chains ordered by leaf buffer, the
-  trunk rule on M6 and M7 at three times the width, repair targets for slew and fanout, and port
-  buffers on every scan port.
+  scan shift simulation of all 16 chains on the released netlist.
+- The flow from synthesis to the released layout, with every class of final-1's misses fixed at
+  its cause: counter read copies and a placement hook that takes the counters' logic with them,
+  repair margins from the measured estimate error, four port reset registers, shift-mode balance
+  of the three trees, chains ordered by leaf buffer, the trunk rule on M6 and M7 at three times
+  the width, repair targets for slew and fanout, and port buffers on every scan port. core_clk
+  setup went from -170.5 ps to +40.2 ps, route markers from 27 to none, and hold buffers from
+  13,697 to 3,840.
+- The ECO stage on the routed database, which sizes first, legalises only changed cells and
+  routes only their nets again, and names nets so that the netlist is well formed.
 
 Open:
-- The sign-off run, views and scan shift of final-2's ECO database, and the release tag.
-- core_clk skew of 87.2 ps against 80 ps, set by port 1's map SRAM clock pins.
-- CI takes 26.9 minutes against an aim of 20.
-- The block is about 72,000 cells against the 50,000 of the plan. The planned size is corrected
-  in the specification.
+@OPENLIST@
 
 signoff/pending lists each open sign-off item with its figure and the project's own open
 targets. This block is a single level, so flat timing across a hierarchy does not apply.
