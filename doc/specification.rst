@@ -676,7 +676,8 @@ Results of routing
 ------------------
 
 Run final-2 is the release run: ``make signoff`` from a clean checkout, RTL of commit 3a4de35,
-flow of commit 69ba5d1 up to the routed layout. Timing is at SS and FF with the extracted
+flow of commit 69ba5d1 up to the routed layout. Its ECO stage's database is release v1.0, which
+is not signed off (the README lists the open items). Timing is at SS and FF with the extracted
 parasitics and the flow's constraints. final-1 (RTL of 66b6a46, flow of 9ebcfde) is the run before
 it.
 

@@ -11,7 +11,7 @@ trunk that feeds eight regional clock gates.
 
 <img src="runs/block.png" alt="layout of final-2" width="480">
 
-The released layout of final-2, the ECO stage's database (commit @COMMIT@, RTL of 3a4de35), drawn
+The released layout of final-2, the ECO stage's database (tag v1.0, RTL of 3a4de35), drawn
 by `scripts/block_image.py`: cells coloured by port and unit, the queue SRAM rows on the left,
 the pass-through column with the core_clk trunk and its eight regional gates in the middle, the
 map SRAMs and the line side on the right.
@@ -20,9 +20,16 @@ map SRAMs and the line side on the right.
 signoff` from a clean checkout. Its sign-off run (`signoff run signoff/reghin_tcf.toml`) ends
 @RESULT@, with these items open:
 
-@OPENITEMS@
+- Shift-mode hold misses by 3.6 to 4.3 ps on 12 register-port inputs (worst cfg_wdata[23]),
+  because the flow's own constraints give the data ports no budget against scan_clk, so no repair
+  timed them. Func setup and hold are met.
+- Sign-off's crossings check fails: scan chain 14 ends on the first stage of port 3's line FIFO
+  write pointer synchroniser, because the post-CTS chain order looks for the launching register
+  at the D pin and found a hold buffer there.
+- The trunk report's core_clk skew is 87.2 ps against 80 ps, set by port 1's map SRAM clock
+  pins.
 
-Every figure below comes from final-2 at commit @COMMIT@ unless the row names another run. The run
+Every figure below comes from final-2 at tag v1.0 unless the row names another run. The run
 table is runs/runs.csv, each run has a short record under runs/, runs/closure-1.rst follows
 final-2 class by class, and runs/signoff.csv holds the figures of its sign-off run.
 
@@ -82,7 +89,22 @@ Closed:
   routes only their nets again, and names nets so that the netlist is well formed.
 
 Open:
-@OPENLIST@
+- Shift-mode hold misses by 3.6 to 4.3 ps on 12 register-port inputs (worst cfg_wdata[23]),
+  because the flow's own constraints give the data ports no budget against scan_clk, so no repair
+  timed them. Func setup and hold are met.
+- Sign-off's crossings check fails: scan chain 14 ends on the first stage of port 3's line FIFO
+  write pointer synchroniser, because the post-CTS chain order looks for the launching register
+  at the D pin and found a hold buffer there.
+- The trunk report's core_clk skew is 87.2 ps against 80 ps, set by port 1's map SRAM clock
+  pins.
+- Both timing fixes above lie in the flow (shift-mode budgets in the flow's constraints and a
+  chain end rule that follows buffers) and need a run from the tree stage, which this release did
+  not make. The post-CTS hook also still names each scan-leg delay buffer and its net alike, which
+  the ECO stage's renaming covers.
+- `make views-compare` (Liberty arcs against sign-off's figures) has not been run on final-2.
+- CI takes 26.9 minutes against an aim of 20.
+- The block is about 72,000 cells against the 50,000 of the plan. The planned size is corrected
+  in the specification.
 
 signoff/pending lists each open sign-off item with its figure and the project's own open
 targets. This block is a single level, so flat timing across a hierarchy does not apply.
