@@ -24,3 +24,5 @@ grt-3,3a4de35,global route and repair,,156.0 x 179.0,59,+44.0,0.00,0 violations,
 drt-3,3a4de35,detailed route,,156.0 x 179.0,59,,,,0,0,16386,seven passes in 1 h 18 min with no marker (drt-2: 27 after 64 passes)
 final-2,3a4de35,fill and extraction,,156.0 x 179.0,59,+40.2,0.00,-7.2,0,0,16386,release run; one slew violation; trunk report: skew 87.2 ps over 80 and shift-mode spread 31.2 ps over 30
 eco-9,3a4de35,ECO on final-2,,156.0 x 179.0,59,+40.2,0.00,+5.0,0,0,,eco-3 to eco-8 stopped on faults of the script (runs/eco-2.rst); 7 new or resized cells and 12 nets routed again; slew 0; 14 nets renamed that shared an instance's name
+views-1,3a4de35,hand-off views of eco-9,,,,,,,,,,GDS LEF Liberty SS TT FF netlist SPEF and six stand-alone SDC; 7 of 7 load checks pass after the port nets were renamed
+signoff-2,3a4de35,whole sign-off run on eco-9,,156.0 x 179.0,59,+40.2,0.00,-4.3 (shift),0,0,,slack open (shift hold on 12 register-port inputs) and crossings failing (chain 14 ends on a synchroniser's first stage); routing drc electrical fail only on stale pending rows; the rest pass

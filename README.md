@@ -18,7 +18,7 @@ map SRAMs and the line side on the right.
 
 **The design is not signed off.** Release v1.0 is the layout of run final-2, built by `make
 signoff` from a clean checkout. Its sign-off run (`signoff run signoff/reghin_tcf.toml`) ends
-@RESULT@, with these items open:
+with slack and crossings failing, and its clocks check had not ended when these figures were committed. These items are open:
 
 - Shift-mode hold misses by 3.6 to 4.3 ps on 12 register-port inputs (worst cfg_wdata[23]),
   because the flow's own constraints give the data ports no budget against scan_clk, so no repair
@@ -41,7 +41,8 @@ final-2 class by class, and runs/signoff.csv holds the figures of its sign-off r
 | hold slack, shift | 0 ps | **-4.3 ps** at FF on 12 register-port inputs (final-1: -112.9 ps) | signoff-2 |
 | crossings | pass | **fails**: chain 14 ends on a synchroniser's first stage | signoff-2 |
 | structure, LVS, equivalence, bench, coverage, parasitics, electrical | pass | pass | signoff-2 |
-| DRC, clocks, IR drop, routing, power | as the specification | @LATE@ | signoff-2 |
+| DRC, IR drop, routing, power, gate simulation, mutants | as the specification | pass (DRC on 65 of 323 windows, as sign-off draws them) | signoff-2 |
+| clock pin slew at TT, clock checks | at most 60 ps | not ended when committed (final-1: 72.3 ps) | signoff-2 |
 | global route overflow | none | none; 285 to 321 nets over each queue SRAM row | grt-3 |
 | detailed route markers | none | none (final-1: 27) | drt-3, eco-9 |
 | core_clk insertion delay | at most 350 ps | 330.9 ps worst, at a map SRAM | trunk report |
