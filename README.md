@@ -17,7 +17,8 @@ the pass-through column with the core_clk trunk and its eight regional gates in 
 map SRAMs and the line side on the right.
 
 **The design is not signed off.** Release v1.0 is the layout of run final-2, built by `make
-signoff` from a clean checkout. Its sign-off run (`signoff run signoff/reghin_tcf.toml`) ends
+signoff` from a clean checkout and started again in the same build after each fix of the tree and ECO
+stages (runs/closure-1.rst, runs/eco-2.rst). Its sign-off run (`signoff run signoff/reghin_tcf.toml`) ends
 with slack and crossings failing, and its clocks check had not ended when these figures were committed. These items are open:
 
 - Shift-mode hold misses by 3.6 to 4.3 ps on 12 register-port inputs (worst cfg_wdata[23]),
