@@ -34,6 +34,15 @@ set_input_delay {*}$scan_shift_clock -min 0 -add_delay [get_ports scan_in*]
 set_output_delay {*}$scan_shift_clock -max 5000 -add_delay [get_ports scan_out*]
 set_output_delay {*}$scan_shift_clock -min 0 -add_delay [get_ports scan_out*]
 
+# while shifting, every other data port is timed against scan_clk as well, with the shift-mode
+# budgets of the sign-off constraints, so that repair sees the shift-mode hold of the data inputs
+set shift_data_inputs [get_ports {ing* enc* pt_* cfg_*} -filter "direction == input"]
+set shift_data_outputs [get_ports {ing* enc* pt_* cfg_*} -filter "direction == output"]
+set_input_delay {*}$scan_shift_clock -max 5000 -add_delay $shift_data_inputs
+set_input_delay {*}$scan_shift_clock -min 0 -add_delay $shift_data_inputs
+set_output_delay {*}$scan_shift_clock -max 5000 -add_delay $shift_data_outputs
+set_output_delay {*}$scan_shift_clock -min 0 -add_delay $shift_data_outputs
+
 source [file join $sdc_dir resets.sdc]
 source [file join $sdc_dir crossings.sdc]
 

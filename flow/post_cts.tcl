@@ -27,14 +27,45 @@ while {[gets $input line] >= 0} {
 }
 close $input
 
+# a synchroniser's first stage is a register whose D pin is reached from a register of another
+# clock domain, directly or through the buffers and inverters that repair put on the wire; the
+# crossings of the sign-off settings name every such register *_sync.stage1*
 proc first_stage {inst} {
   global domain_of
-  set driver [[[$inst findITerm D] getNet] getFirstOutput]
-  if {$driver eq "NULL"} {
-    return 0
+  if {[string match *_sync.stage1* [$inst getName]]} {
+    return 1
   }
-  set source [[$driver getInst] getName]
-  return [expr {[dict exists $domain_of $source] && [dict get $domain_of $source] ne [dict get $domain_of [$inst getName]]}]
+  set net [[$inst findITerm D] getNet]
+  for {set hop 0} {$hop < 16 && $net ne "NULL"} {incr hop} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set source [$driver getInst]
+    set name [$source getName]
+    if {[dict exists $domain_of $name]} {
+      return [expr {[dict get $domain_of $name] ne [dict get $domain_of [$inst getName]]}]
+    }
+    if {![regexp {^(BUF|HB|INV)} [[$source getMaster] getName]]} {
+      return 0
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return 0
+}
+
+# a chain never ends on a first stage: the last register that is not one is moved to the end
+proc end_off_first_stage {order} {
+  for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
+    if {![first_stage [lindex $order $i]]} {
+      if {$i == [llength $order] - 1} {
+        return $order
+      }
+      set last [lindex $order $i]
+      return [concat [lreplace $order $i $i] [list $last]]
+    }
+  }
+  error "every register of a chain is a synchroniser's first stage"
 }
 
 # the placed order is traced in the database from each chain's scan_in port buffer, through any
@@ -86,9 +117,7 @@ foreach chain $chains {
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
   }
   set order [concat {*}[dict values $groups]]
-  if {[first_stage [lindex $order end]]} {
-    set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
-  }
+  set order [end_off_first_stage $order]
   set scan_in [[[lindex $placed 0] findITerm SI] getNet]
   set previous_leaf ""
   foreach inst $placed {
@@ -172,7 +201,7 @@ foreach clock {line_clk reg_clk} mux {u_line_clock_mux.u_mux u_reg_clock_mux.u_m
   while {[shift_mean $clock] < $target - 8.0 && $stages < 24} {
     set cell [expr {$target - [shift_mean $clock] > 30.0 ? "BUFx4_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_SL"}]
     set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $mux/B1] -location $location \
-      -buffer_name ${clock}_scan_delay -net_name ${clock}_scan_delay]
+      -buffer_name ${clock}_scan_delay -net_name ${clock}_scan_delay_net]
     [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
     estimate_parasitics -placement
     incr stages

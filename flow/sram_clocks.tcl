@@ -35,9 +35,17 @@ proc tree_leaves {tap} {
 }
 
 # an SRAM clock pin loads a leaf as much as 40 flops, so each gets a leaf buffer of its own,
-# fed from the same net as the nearest leaf of its region's tree
+# fed from the same net as the nearest leaf of its region's tree. the buffer is the strongest
+# leaf cell of the trees, and stands halfway between that net's driver and the pin: in final-2 a
+# leaf-sized buffer at the pin hung a long wire on the shared net and clocked port 1's map
+# SRAMs 25 ps after every flop (core_clk skew 87.2 ps); on that database's placement this
+# choice brought the latest SRAM clock pin 35 ps earlier, under the latest flop
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set sram_clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+if {$sram_clock_master eq "NULL"} {
+  error "no BUFx12f_ASAP7_75t_SL in the libraries"
+}
 set leaves_of [dict create]
 foreach entry $sram_clock_pins {
   lassign $entry iterm tap_name
@@ -69,10 +77,15 @@ foreach entry $sram_clock_pins {
   set macro [[$iterm getInst] getName]
   set pin [[$iterm getMTerm] getName]
   set name [string map {. _ \\ {} [ {} ] {}} "clkbuf_sram_${macro}_${pin}"]
-  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  set buffer [odb::dbInst_create $block $sram_clock_master $name]
+  set feed [[[$best findITerm A] getNet] getFirstOutput]
+  if {$feed eq "NULL"} {
+    error "the input net of [$best getName] has no driver"
+  }
+  lassign [[$feed getInst] getLocation] feed_x feed_y
   set core [$block getCoreArea]
-  set x [expr {max([$core xMin], min($pin_x, [$core xMax] - 2000))}]
-  set y [expr {max([$core yMin], min($pin_y, [$core yMax] - 1000))}]
+  set x [expr {max([$core xMin], min(($pin_x + $feed_x) / 2, [$core xMax] - 2000))}]
+  set y [expr {max([$core yMin], min(($pin_y + $feed_y) / 2, [$core yMax] - 1000))}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
