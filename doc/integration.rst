@@ -8,9 +8,9 @@ upstream receiver's 272-bit bus from its south edge to its north edge. Its ports
 given in Reghin-TCF interface, and its behaviour in Reghin-TCF specification. The block is not
 signed off. The open items stand in the README, and every figure below names the run that made it.
 
-The released layout is the ECO stage's database of run final-2, and run views-1 made its views.
-Figures of the earlier routed layout of final-1 are named as such where final-2 has not replaced
-them.
+The released layout is the ECO stage's database of run final-3 (release v1.1), and run views-2
+made its views. Figures of the earlier layouts of final-1 and final-2 are named as such where
+final-3 has not replaced them.
 
 Views
 =====
@@ -93,14 +93,16 @@ count the driver of a clock port into every arc, so the inputs see ideal transit
 
 The table gives the worst slack of a few ports when the slow-corner model is timed as the chip
 would time it, with the hand-off constraints' clocks, port delays, drivers, loads and 5% global
-derates, against sign-off's slack of the same port. The figures are final-1's (its views against
-its sign-off run, signoff-1). Inputs read 23 to 47 ps better through the model, because the model
-has no variation inside. Outputs read up to 28 ps worse on setup, because the chip's late derate
-falls on the whole clock-to-output arc, clock insertion included, and up to 23 ps better on hold,
-because the one clock-to-output value is the late one. The models therefore serve planning at the
-chip, and the chip's sign-off times the block flat from the netlist and parasitics.
+derates, against sign-off's slack of the same port. The figures are final-3's, its views (views-2)
+against its sign-off run (signoff-3), written by ``make views-compare``. Inputs read 22.0 to 45.1
+ps better through the model at SS, and 12.4 to 28.4 ps at FF, because the model has no variation
+inside. Outputs read up to 25.6 ps worse on setup, because the chip's late derate falls on the
+whole clock-to-output arc, clock insertion included, and up to 18.7 ps better on hold, because the
+one clock-to-output value is the late one. The models therefore serve planning at the chip, and the
+chip's sign-off times the block flat from the netlist and parasitics. A chip that closes hold on
+its inputs with the models alone keeps at least the difference above as margin.
 
-.. list-table:: Port slack at SS on final-1, in ps
+.. list-table:: Port slack at SS on final-3, in ps
    :header-rows: 1
    :widths: 22 12 22 22 22
 
@@ -111,44 +113,49 @@ chip, and the chip's sign-off times the block flat from the netlist and parasiti
      - Difference
    * - ``ing0_data[5]``
      - setup
-     - 301.9
-     - 254.5
-     - +47.4
+     - 301.3
+     - 256.2
+     - +45.1
    * - ``ing0_data[5]``
      - hold
-     - 153.1
-     - 111.6
-     - +41.4
+     - 145.4
+     - 106.9
+     - +38.6
    * - ``ing0_ready``
      - setup
-     - 152.7
-     - 179.9
-     - -27.2
+     - 190.6
+     - 216.1
+     - -25.5
    * - ``pt_in[7]``
      - setup
-     - 235.4
-     - 189.1
-     - +46.3
+     - 243.3
+     - 199.3
+     - +44.1
+   * - ``pt_in[7]``
+     - hold
+     - 126.9
+     - 91.3
+     - +35.6
    * - ``pt_out[7]``
      - setup
-     - 250.0
-     - 277.5
-     - -27.6
+     - 262.5
+     - 288.1
+     - -25.6
    * - ``enc0_frame``
      - hold
-     - 97.2
-     - 74.6
-     - +22.6
+     - 94.5
+     - 72.5
+     - +22.0
    * - ``enc0_first``
      - setup
-     - 465.0
-     - 480.6
-     - -15.6
+     - 504.8
+     - 520.6
+     - -15.8
    * - ``cfg_ack``
      - hold
-     - 178.4
-     - 161.5
-     - +16.8
+     - 165.6
+     - 151.0
+     - +14.6
 
 Constraints
 -----------
@@ -160,7 +167,7 @@ arrival is a plain number of each corner. An input delay is the budget plus the 
 an output delay is the budget less it. An integrator who moves the block's clocks keeps these
 numbers in step with the block's insertion.
 
-.. list-table:: Mean clock arrival at the registers on final-2 (run views-1), in ps
+.. list-table:: Mean clock arrival at the registers on final-3 (run views-2), in ps
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -169,21 +176,21 @@ numbers in step with the block's insertion.
      - TT
      - FF
    * - core_clk
-     - 261.4
-     - 205.1
-     - 175.5
+     - 261.9
+     - 205.4
+     - 175.7
    * - line_clk
-     - 131.0
-     - 98.9
-     - 81.6
+     - 131.7
+     - 99.4
+     - 82.0
    * - reg_clk
-     - 78.3
-     - 58.2
-     - 47.4
+     - 78.0
+     - 58.0
+     - 47.3
    * - scan_clk, shift mode
-     - 320.6
-     - 242.5
-     - 200.3
+     - 323.6
+     - 244.4
+     - 201.4
 
 The mean arrival is taken midway between the early and late arrival of each register's clock pin,
 SRAM clock pins left out. A plain number counts from the mean, while sign-off counts from the
@@ -240,7 +247,7 @@ the clock root, in which scan_en selects scan_clk.
 The chip's tree balances against each clock's mean insertion at SS, and the worst insertion bounds
 the spread. Both are late arrivals with the 5% derate, from the trunk report at SS with the
 extracted parasitics. The core_clk mean is the mean of the report's ten region means weighted by
-their 12,010 sinks, SRAM clock pins included, and its worst sink is port 1's map SRAM bank 1.
+their 12,010 sinks, SRAM clock pins included, and its worst sink lies in the ungated region.
 
 .. list-table:: Insertion at SS, in ps
    :header-rows: 1
@@ -251,41 +258,41 @@ their 12,010 sinks, SRAM clock pins included, and its worst sink is port 1's map
      - Worst
      - Run
    * - core_clk
-     - 282.3
-     - 330.9
-     - final-2, trunk report
+     - 282.8
+     - 306.4
+     - final-3, trunk report
    * - line_clk
      - not reported
-     - 145.7
-     - final-2, trunk report
+     - 146.2
+     - final-3, trunk report
    * - reg_clk
-     - 78.3
+     - 78.0
      - not reported
-     - final-2, views-1 (mean arrival)
+     - final-3, views-2 (mean arrival)
    * - scan_clk to core_clk registers
-     - 345.1
-     - 393.8
-     - final-2, trunk report
+     - 348.4
+     - 372.0
+     - final-3, trunk report
    * - scan_clk to line_clk registers
-     - 347.4
-     - 352.0
-     - final-2, trunk report
+     - 347.6
+     - 351.9
+     - final-3, trunk report
    * - scan_clk to reg_clk registers
+     - 351.6
      - 353.4
-     - 355.2
-     - final-2, trunk report
+     - final-3, trunk report
 
-In final-2 the core_clk skew is 87.2 ps across all regions and the pass-through, over the
-specification's 80 ps, because port 1's map SRAM clock pins arrive at 324.0 and 330.9 ps. Among
-the flops the spread is 72.6 ps. The line_clk skew is 10.7 ps and the regional gates' clock inputs
-lie within 2.2 ps of each other. The three shift-mode means lie within 8.3 ps of each other, and
-every sink of the three trees within 87.2 ps.
+In final-3 the core_clk skew is 61.1 ps across all regions and the pass-through, within the
+specification's 80 ps. The line_clk skew is 10.4 ps and the regional gates' clock inputs lie within
+1.7 ps of each other. The three shift-mode means lie within 4.0 ps of each other, and every sink of
+the three trees within 61.1 ps. In final-2 the core_clk skew was 87.2 ps, because port 1's map SRAM
+clock pins arrived at 324.0 and 330.9 ps.
 
 On final-1 the core_clk skew was 66.8 ps across all regions and the pass-through, and the line_clk
 skew 32.1 ps. The regional gates' clock inputs lay within 3.0 ps of each other. In shift mode the
 flow delays the scan leg of the line_clk and reg_clk multiplexers after the tree, and the ECO stage
 resizes those delay buffers, so that the three domains' means under scan_clk lie within 30 ps of
-each other and every sink of the three trees within 100 ps. The trunk report of final-2 gives the
+each other and every sink of the three trees within 100 ps. The trunk report of final-3 gives the
 shift-mode figures.
 
 Port budgets
@@ -420,7 +427,7 @@ and no chain ends on a synchronizer's first stage. Each scan port passes a buffe
 ASAP7 scan flop has only an inverting output, so every stage inverts the data and a chain of odd
 length inverts from ``scan_in`` to ``scan_out``. The chains hold no other inverter.
 
-.. list-table:: Chains of final-1
+.. list-table:: Chains of final-3
    :header-rows: 1
    :widths: 18 18 18 22 24
 
@@ -429,15 +436,15 @@ length inverts from ``scan_in`` to ``scan_out``. The chains hold no other invert
      - Domain
      - Flops each
      - End to end
-   * - 0, 1, 3, 4, 6, 7, 9, 10, 12
+   * - 0, 7
      - ``scan_in[c]``, ``scan_out[c]``
      - core_clk
-     - 836
+     - 854
      - not inverted
-   * - 2, 5, 8, 11, 13
+   * - 1 to 6, 8 to 13
      - ``scan_in[c]``, ``scan_out[c]``
      - core_clk
-     - 837
+     - 855
      - inverted
    * - 14
      - ``scan_in[14]``, ``scan_out[14]``
@@ -450,9 +457,8 @@ length inverts from ``scan_in`` to ``scan_out``. The chains hold no other invert
      - 79
      - inverted
 
-The lengths are those of the flow's chain list of final-1. The RTL of final-2 adds a register copy
-of each port's SDU and codeword counters, so its chains are longer, and run views-1 gives their
-lengths from the chain list of final-2.
+The lengths are those of the flow's chain list of final-3, the layout of release v1.1. Chain 14
+ends on the second stage of port 3's write pointer synchronizer.
 
 scan_en selects scan_clk at the roots of core_clk, line_clk and reg_clk and holds every regional
 gate open. The clock multiplexers are plain cells, so scan_en may change only while all four clocks
@@ -466,10 +472,12 @@ is therefore:
 #. Stop scan_clk and set scan_en to 0 before the functional clocks start again.
 
 In shift mode ``pt_out`` shows chain data and not the delayed ``pt_in``. The shift of all 16
-chains has been simulated on the routed netlist of final-1 (Reghin-TCF verification, scan shift
-simulation). Capture and test patterns have not been simulated. On final-1 shift mode missed hold
-by up to 112.9 ps at SS, because line_clk and reg_clk reached their registers before core_clk when
-scan_clk drove all three. The shift-mode timing of final-2 comes from its sign-off run.
+chains has been simulated on the routed netlist of final-3 in Icarus Verilog, as a step of ``make
+signoff`` (Reghin-TCF verification, scan shift simulation). Capture and test patterns have not
+been simulated. Shift-mode setup and hold are met in final-3's sign-off run. On final-1 shift mode
+missed hold by up to 112.9 ps at SS, because line_clk and reg_clk reached their registers before
+core_clk when scan_clk drove all three, and on final-2 by 4.3 ps at FF on 12 register-port inputs,
+because the flow's constraints gave the data ports no budget against scan_clk.
 
 Host procedure
 ==============

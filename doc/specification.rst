@@ -637,11 +637,11 @@ legalization, which ignores fences, is switched off. All pins are placed fixed b
 Results of placement
 --------------------
 
-Run place-5 took the RTL of commit 3a4de35 through synthesis, floorplan, scan insertion, global
-and detailed placement, as the first stages of the release run final-2. Timing is at SS with the
-func constraints, placement parasitics and ideal clocks. Run cts-7 built the tree on it and
-repaired setup and hold in both modes with the flow's constraints (scan_en free), and grt-3 routed
-it globally and repaired it again. Both repairs hold a setup margin of 45 ps and a hold margin of
+Run place-6 took the RTL of commit 3a4de35 through synthesis, floorplan, scan insertion, global
+and detailed placement, as the first stages of the release run final-3, and gave the same
+placement as place-5 of final-2. Timing is at SS with the func constraints, placement parasitics
+and ideal clocks. Run cts-8 built the tree on it and repaired setup and hold in both modes with
+the flow's constraints (scan_en free), and grt-4 routed it globally and repaired it again. Both repairs hold a setup margin of 45 ps and a hold margin of
 10 ps, from the measured optimism of the global-route estimate in final-1 (run correlation-1).
 
 .. list-table::
@@ -649,21 +649,21 @@ it globally and repaired it again. Both repairs hold a setup margin of 45 ps and
    :widths: 40 20 20 20
 
    * - Figure
-     - place-5
-     - cts-7
-     - grt-3
+     - place-6
+     - cts-8
+     - grt-4
    * - core_clk worst setup slack
      - +8.5 ps, TNS 0
      - met with the 45 ps margin
-     - +44.0 ps after the reroute
+     - +41.1 ps after the reroute
    * - Worst hold slack
      - not run
      - met with the 10 ps margin
      - no violation
    * - Hold buffers added
      -
-     - 3,716
-     - 124
+     - 3,998
+     - 151
    * - Utilization
      - 57%
      -
@@ -675,40 +675,48 @@ within 4 um of their stripes. The farthest move was 88.7 um, on port 0.
 Results of routing
 ------------------
 
-Run final-2 is the release run: ``make signoff`` from a clean checkout, RTL of commit 3a4de35,
-flow of commit 69ba5d1 up to the routed layout. Its ECO stage's database is release v1.0, which
-is not signed off (the README lists the open items). Timing is at SS and FF with the extracted
-parasitics and the flow's constraints. final-1 (RTL of 66b6a46, flow of 9ebcfde) is the run before
-it.
+Run final-3 is the release run: ``make signoff`` from a clean checkout, RTL of commit 3a4de35,
+flow of commit 184e851. Its ECO stage's database is release v1.1, and the README gives its
+sign-off result. Timing is at SS and FF with the extracted parasitics and the flow's constraints.
+final-2 (flow of commit 69ba5d1, release v1.0, not signed off) and final-1 (RTL of 66b6a46, flow
+of 9ebcfde) are the runs before it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 34 22 22 22
 
    * - Figure
      - final-1
      - final-2
+     - final-3
    * - Global route overflow
+     - none
      - none
      - none
    * - Nets over the queue SRAM rows, ports 0 to 3
      - 302, 286, 277, 330
      - 321, 308, 285, 310
+     - 327, 316, 288, 295
    * - Detailed route markers
      - 27, all Rect Only on M5 of the trunk nets
      - none, after seven passes
+     - none, after eight passes
    * - core_clk worst setup slack
      - -170.5 ps, 16 endpoints, TNS -1.33 ns
      - +40.2 ps
-   * - Worst hold slack
+     - +35.3 ps
+   * - Worst hold slack, before the ECO stage
      - -5.1 ps at scan_in[9]
-     - -7.2 ps at scan_in[13], before the ECO stage
+     - -7.2 ps at scan_in[13]
+     - -5.5 ps at scan_in[13]
    * - Hold buffers
      - 13,697
      - 3,840
+     - 4,149
    * - Cell area and utilization
      - 16,941 um2, 61%
      - 16,386 um2, 59%
+     - 16,414 um2, 59%
 
 The counters' read copies (`RTL freeze`_) and a placement hook that takes each port's register
 logic with its registers removed final-1's setup miss. The trunk's non-default rule now gives M6
@@ -716,7 +724,7 @@ and M7 only, at three times the minimum width and spacing, since a double-width 
 join a via within the rect-only rule and the deck refuses a width that is an even multiple of the
 minimum. The ECO stage (``make eco``) repairs what the routed layout leaves on its own extraction,
 legalises only the new and resized cells and routes their nets again. Runs closure-1,
-hold-classes-2 and correlation-2 give the figures class by class.
+closure-2, hold-classes-2, hold-classes-3 and correlation-2 give the figures class by class.
 
 Power grid
 ==========

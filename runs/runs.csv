@@ -27,9 +27,15 @@ eco-9,3a4de35,ECO on final-2,,156.0 x 179.0,59,+40.2,0.00,+5.0,0,0,,eco-3 to eco
 views-1,3a4de35,hand-off views of eco-9,,,,,,,,,,GDS LEF Liberty SS TT FF netlist SPEF and six stand-alone SDC; 7 of 7 load checks pass after the port nets were renamed
 signoff-2,3a4de35,whole sign-off run on eco-9,,156.0 x 179.0,59,+40.2,0.00,-4.3 (shift),0,0,,slack open (shift hold on 12 register-port inputs) and crossings failing (chain 14 ends on a synchroniser's first stage); routing drc electrical fail only on stale pending rows; the rest pass
 clocks-1,3a4de35,clocks check alone on eco-9,,,,,,,,,,signoff run --only clocks on the final-2 ECO database (2899 s at 4 cores): clock pin slew 106.0 ps at TT (limit 60) on 3 of 12413 pins; u_port2.builder_enable and two other registers hung on branch nets of the tree 60 to 94 um from their driver; port skew passes in both modes
-views-compare-1,3a4de35,views-compare on views-1,,,,,,,,,,Liberty models of final-2 against signoff-2 on seven ports: inputs 36 to 45 ps better through the model at SS and 23 to 28 ps at FF (setup and hold); outputs up to 27 ps worse on setup at SS
+views-compare-1,3a4de35,views-compare on views-1,,,,,,,,,,Liberty models of final-2 against signoff-2 on seven ports: inputs 22 to 45 ps better through the model at SS and 12 to 28 ps at FF (setup and hold); outputs up to 27 ps worse on setup at SS
 verify-4,3a4de35,bench coverage and mutants on 2e9ec61,,,,,,,,,,29 of 30 and 17 of 20 mutants caught; survivors 13 92 103 109 applied by hand show no port difference (runs/verify-4.rst)
 synth-4,3a4de35,synthesis,72464,,,,,,,,14365,release run final-3: make signoff from a clean clone of 2e9ec61; same netlist as synth-3
 place-6,3a4de35,detailed placement,,156.0 x 179.0,57,+8.5,0.00,,,,15792,same placement as place-5
 cts-8,3a4de35,clock tree and repair,,156.0 x 179.0,,+45.5,,+10.0,,,,SRAM clock buffers BUFx12f halfway to their feed; 11052 of 12407 hops under one leaf; 3998 hold buffers (cts-7: 3716); the flow's constraints now also time the data ports against scan_clk
 grt-4,3a4de35,global route and repair,,156.0 x 179.0,,+41.1,0.00,151 hold buffers,0,,,11 registers taken off branch nets onto leaf buffers of their own before routing; repair met +45.3 ps and the reroute gave +41.1 ps; 288 to 327 nets over each queue row
+drt-4,3a4de35,detailed route,,156.0 x 179.0,59,,,,0,0,16414,eight passes in 1 h 02 min with no marker
+final-3,3a4de35,fill and extraction,,156.0 x 179.0,59,+35.3,0.00,-5.5,0,0,16414,release run of 184e851; hold miss at scan_in[13] and one slew miss before the ECO stage
+eco-10,3a4de35,ECO on final-3,,156.0 x 179.0,59,+35.3,0.00,+5.1,0,0,,9 new or resized cells and 17 nets routed again with no marker; slew 0; shift-mode delay buffers resized; 32 nets renamed; trunk report skew 61.1 ps
+views-2,3a4de35,hand-off views of eco-10,,,,,,,,,,views step of make signoff: GDS LEF Liberty SS TT FF netlist SPEF and six stand-alone SDC; 7 of 7 load checks pass
+views-compare-2,3a4de35,views-compare on views-2,,,,,,,,,,Liberty models of final-3 against signoff-3 on seven ports: inputs 22 to 45 ps better through the model at SS and 12 to 28 ps at FF; outputs up to 26 ps worse on setup at SS (runs/views-2.rst)
+signoff-3,3a4de35,whole sign-off run on eco-10,,156.0 x 179.0,59,+35.3,0.00,+5.9,0,0,,signoff run --record -j 6 beside the views step of make signoff (2932 s): SIGNOFF PASS with 28 checks passed; clock pin slew 28.1 ps at TT; mutants 29 of 30 and 17 of 20
