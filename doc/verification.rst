@@ -338,7 +338,8 @@ the five seeds.
 
 The same four mutants survive at commit 5b1655f as at commit eab3e41. The reasons below were
 worked out at commit eab3e41, and the modules in which the four mutants sit have not changed
-since.
+since. They survive again in the sign-off run of the released layout (signoff-3), and run verify-4
+applied each of them by hand once more, with seeds 1 to 4, and found no difference at any port.
 
 .. list-table:: Mutants that survive at commit 5b1655f
    :header-rows: 1
@@ -390,7 +391,10 @@ of 874 flops, one of 875, a line_clk chain of 360 and a reg_clk chain of 79, one
 through 540 or 541 scan_en buffers. It fails on swapped scan inputs of two flops of chain 3, on
 scan_in[5] tied low, on the test enable of port 0's builder gate tied low (7 chains), on one scan_en
 buffer made an inverter, and on one scan enable pin tied high, and passes, as it should, with a
-buffer made of two inverters. The routed database has not been simulated.
+buffer made of two inverters. On the released layout of final-3, the ECO stage's database, all 16
+chains pass in Icarus as a step of ``make signoff``: 12 core_clk chains of 855 flops, two of 854,
+a line_clk chain of 360 and a reg_clk chain of 79, one inversion per flop, through 844 scan_en
+buffers and inverters.
 
 Statistics counter reads
 ========================

@@ -2,11 +2,12 @@ Closure run final-3
 ===================
 
 Run final-3 is the release run after final-2. It began at 14:22 as ``make signoff`` in a clean
-clone of commit 2e9ec61 with an empty build folder, RTL of commit 3a4de35 and NUM_CORES 8. Two
+clone of commit 2e9ec61 with an empty build folder, RTL of commit 3a4de35 and NUM_CORES 8. Three
 commits were pulled into the clone while it ran, each before the stage that reads it began:
-184e851, which changes only the global-route hook, while the tree stage was running, and 94f88e9,
-which changes only signoff/pending, during global routing. Every stage therefore read the inputs
-of 94f88e9, and its stamps of stage inputs match that commit. Synthesis and placement gave the
+184e851, which changes only the global-route hook, while the tree stage was running, 94f88e9,
+which changes only signoff/pending, during global routing, and 7b36b47, which changes only
+signoff/pending and run records, during the ECO stage's report. Every stage therefore read the
+files of 7b36b47, and its stamps of stage inputs match that commit. Synthesis and placement gave the
 same netlist and placement as final-2 (72,464 cells, +8.5 ps after detailed placement).
 
 final-2 left three misses (runs/closure-1.rst), and a clocks check on its ECO database, run
@@ -158,5 +159,9 @@ Worst paths at SS, TT and FF of signoff-3, and what limits each:
      - +225.6 ps, ``scan_in[0]`` to the same SI
      - +5.9 ps, the same scan-in hop, just over the ECO stage's hold margin of 5 ps
 
-The make signoff run's own sign-off step and the release bars are given in the README with their
-results.
+The sign-off step of ``make signoff`` itself (signoff-4, ``signoff run signoff/reghin_tcf.toml``)
+ran after the views, trunk report, scan shift, unit bench and four-state check had passed, and
+ended ``SIGNOFF PASS reghin_tcf: 29 passed``, its record check against signoff-3 among them. make
+signoff exited 0 after 19,280 s (5 h 21 min), at 19:43. ``signoff run signoff/reghin_tcf.toml
+--release -j 7`` (signoff-5), started once signoff-3 had written its record, ended ``SIGNOFF PASS
+reghin_tcf: 29 passed`` under the release bars after 2,563 s.

@@ -39,3 +39,5 @@ eco-10,3a4de35,ECO on final-3,,156.0 x 179.0,59,+35.3,0.00,+5.1,0,0,,9 new or re
 views-2,3a4de35,hand-off views of eco-10,,,,,,,,,,views step of make signoff: GDS LEF Liberty SS TT FF netlist SPEF and six stand-alone SDC; 7 of 7 load checks pass
 views-compare-2,3a4de35,views-compare on views-2,,,,,,,,,,Liberty models of final-3 against signoff-3 on seven ports: inputs 22 to 45 ps better through the model at SS and 12 to 28 ps at FF; outputs up to 26 ps worse on setup at SS (runs/views-2.rst)
 signoff-3,3a4de35,whole sign-off run on eco-10,,156.0 x 179.0,59,+35.3,0.00,+5.9,0,0,,signoff run --record -j 6 beside the views step of make signoff (2932 s): SIGNOFF PASS with 28 checks passed; clock pin slew 28.1 ps at TT; mutants 29 of 30 and 17 of 20
+signoff-4,3a4de35,sign-off step of make signoff on eco-10,,156.0 x 179.0,59,+35.3,0.00,+5.9,0,0,,SIGNOFF PASS with 29 checks passed (the record check against signoff-3 among them); make signoff of final-3 exited 0 after 19280 s
+signoff-5,3a4de35,release run of signoff on eco-10,,156.0 x 179.0,59,+35.3,0.00,+5.9,0,0,,signoff run --release -j 7 after make signoff (2563 s): SIGNOFF PASS with 29 checks passed under the release bars

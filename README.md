@@ -9,59 +9,58 @@ banks that swap on the 125 us frame strobe. Headers, fragment tails and idle fil
 block is one flat level, `reghin_tcf`, in ASAP7 at 1.125 GHz, with 24 SRAM macros and a core_clk
 trunk that feeds eight regional clock gates.
 
-<img src="runs/block.png" alt="layout of final-2" width="480">
+<img src="runs/block.png" alt="layout of final-3" width="480">
 
-The released layout of final-2, the ECO stage's database (tag v1.0, RTL of 3a4de35), drawn
-by `scripts/block_image.py`: cells coloured by port and unit, the queue SRAM rows on the left,
-the pass-through column with the core_clk trunk and its eight regional gates in the middle, the
-map SRAMs and the line side on the right.
+The released layout of run final-3, the ECO stage's database (tag v1.1, RTL of 3a4de35, flow of
+184e851), drawn by `scripts/block_image.py`: cells coloured by port and unit, the queue SRAM rows
+on the left, the pass-through column with the core_clk trunk and its eight regional gates in the
+middle, the map SRAMs and the line side on the right.
 
-**The design is not signed off.** Release v1.0 is the layout of run final-2, built by `make
-signoff` from a clean checkout and started again in the same build after each fix of the tree and ECO
-stages (runs/closure-1.rst, runs/eco-2.rst). Its sign-off run (`signoff run signoff/reghin_tcf.toml`) ends
-with slack and crossings failing, and its clocks check had not ended when these figures were committed. These items are open:
+**The design is signed off.** Release v1.1 is the layout of run final-3, built by `make signoff` in
+a clean clone of commit 2e9ec61 with build/ empty. Three commits were pulled into the clone before
+the stages that read them began: 184e851 (the global-route hook) during the tree stage, and 94f88e9
+and 7b36b47 (pending rows and records only) during global routing and the ECO stage. Every stage
+therefore read the files of 7b36b47 (runs/closure-2.rst). Its sign-off run signoff-3 (`signoff run
+signoff/reghin_tcf.toml --record`, started beside the views step of that make signoff) ends
+`SIGNOFF PASS reghin_tcf`, with 28 checks passed and six not applicable. The sign-off step of that
+make signoff (`signoff run signoff/reghin_tcf.toml`) also ends `SIGNOFF PASS reghin_tcf`, with 29
+checks passed, its record check among them, and make signoff exited 0 after 5 h 21 min. `signoff
+run signoff/reghin_tcf.toml --release` on the same layout (signoff-5) also ends `SIGNOFF PASS
+reghin_tcf`, with 29 checks passed under the release bars. Release v1.0, the layout of final-2, was
+not signed off.
 
-- Shift-mode hold misses by 3.6 to 4.3 ps on 12 register-port inputs (worst cfg_wdata[23]),
-  because the flow's own constraints give the data ports no budget against scan_clk, so no repair
-  timed them. Func setup and hold are met.
-- Sign-off's crossings check fails: scan chain 14 ends on the first stage of port 3's line FIFO
-  write pointer synchroniser, because the post-CTS chain order looks for the launching register
-  at the D pin and found a hold buffer there.
-- The trunk report's core_clk skew is 87.2 ps against 80 ps, set by port 1's map SRAM clock
-  pins.
-
-Every figure below comes from final-2 at tag v1.0 unless the row names another run. The run
-table is runs/runs.csv, each run has a short record under runs/, runs/closure-1.rst follows
-final-2 class by class, and runs/signoff.csv holds the figures of its sign-off run.
+Every figure below comes from final-3, whose stages read the files of commit 7b36b47, unless the
+row names another run. The run table is runs/runs.csv, each run has a short record under runs/,
+runs/closure-2.rst follows final-3 class by class against final-2, and runs/signoff.csv holds the
+figures of its sign-off run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup slack at SS, 5% OCV, 27 ps uncertainty | 0 ps | +40.2 ps (final-1: -170.5 ps) | signoff-2 |
-| line_clk and reg_clk setup slack at SS | 0 ps | +173.8 ps and +4317.3 ps | signoff-2 |
-| hold slack, func, SS to FF | 0 ps | +4.9 ps at FF | signoff-2 |
-| hold slack, shift | 0 ps | **-4.3 ps** at FF on 12 register-port inputs (final-1: -112.9 ps) | signoff-2 |
-| crossings | pass | **fails**: chain 14 ends on a synchroniser's first stage | signoff-2 |
-| structure, LVS, equivalence, bench, coverage, parasitics, electrical | pass | pass | signoff-2 |
-| DRC, IR drop, routing, power, gate simulation, mutants | as the specification | pass (DRC on 65 of 323 windows, as sign-off draws them) | signoff-2 |
-| clock pin slew at TT, clock checks | at most 60 ps | not ended when committed (final-1: 72.3 ps) | signoff-2 |
-| global route overflow | none | none; 285 to 321 nets over each queue SRAM row | grt-3 |
-| detailed route markers | none | none (final-1: 27) | drt-3, eco-9 |
-| core_clk insertion delay | at most 350 ps | 330.9 ps worst, at a map SRAM | trunk report |
-| core_clk skew across regions and the pass-through | at most 80 ps | **87.2 ps** (72.6 ps among flops) | trunk report |
-| regional gate clock inputs | within 25 ps | 2.2 ps | trunk report |
-| line_clk insertion and skew | 350 ps and 80 ps | 145.7 ps and 10.7 ps | trunk report |
+| setup slack at SS, worst of all clocks, 5% OCV, 27 ps core_clk uncertainty | 0 ps | +35.3 ps, at a core_clk counter (final-2: +40.2 ps) | signoff-3 |
+| hold slack, func, SS to FF | 0 ps | +5.9 ps at FF | signoff-3 |
+| hold slack, shift | 0 ps | +5.9 ps at FF (final-2: -4.3 ps) | signoff-3 |
+| crossings | pass | pass (final-2: chain 14 ended on a synchroniser's first stage) | signoff-3 |
+| clock pin slew at TT, clock checks | at most 60 ps | 28.1 ps; port skew and trees pass (final-2: 106.0 ps on 3 pins, run clocks-1) | signoff-3 |
+| structure, LVS, equivalence, bench, coverage, parasitics, electrical | pass | pass | signoff-3 |
+| DRC, IR drop, routing, power, gate simulation, mutants | as the specification | pass; DRC on 65 of 323 windows as sign-off draws them, drop 2.47% on VDD and 2.71% on VSS, 160.6 mW | signoff-3 |
+| global route overflow | none | none; 288 to 327 nets over each queue SRAM row | grt-4 |
+| detailed route markers | none | none | drt-4, eco-10 |
+| core_clk insertion delay | at most 350 ps | 306.4 ps worst (final-2: 330.9 ps) | trunk report |
+| core_clk skew across regions and the pass-through | at most 80 ps | 61.1 ps (final-2: 87.2 ps) | trunk report |
+| regional gate clock inputs | within 25 ps | 1.7 ps | trunk report |
+| line_clk insertion and skew | 350 ps and 80 ps | 146.2 ps and 10.4 ps | trunk report |
 | core_clk flops behind regional gates | at least 65% | 87.4% | trunk report |
-| shift-mode tree means, spread and skew | 30 ps and 100 ps | 8.3 ps and 87.2 ps | trunk report |
-| hold buffers | well under final-1's 13,697 | 3,840 | runs/hold-classes-2.rst |
+| shift-mode tree means, spread and skew | 30 ps and 100 ps | 4.0 ps and 61.1 ps | trunk report |
+| hold buffers | well under final-1's 13,697 | 4,149 (final-2: 3,840) | runs/hold-classes-3.rst |
 | outline | die at most 29,400 um2 | 29,356.6 um2, core 155.952 x 179.010 um | flow/floorplan.mk |
-| utilization | 52% at the start | 57% placed, 59% routed | place-5, grt-3 |
-| codeword_line_cycles and ingress_burst_cycles | at most 228 and 64 | 228 and 64 | sign-off bench, eab3e41 |
-| RTL coverage, lines and branches | 90% | 99.3% and 98.4% | verify-3 (5b1655f) |
-| mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | verify-3 |
-| logic cells | about 50,000 planned, 100,000 locked ceiling | 72,464 at synthesis | synth-3 |
-| scan chains shifted | 16 | 16 of 16 on the released netlist | tests/scan |
-| hand-off views | load in a fresh timer | 7 of 7 load checks pass | views-1 |
-| CI time | about 20 minutes | 26.9 minutes from a clean clone, on a machine busy with the release run | ci-3 (053946d) |
+| utilization | 52% at the start | 57% placed, 59% routed | place-6, grt-4 |
+| codeword_line_cycles and ingress_burst_cycles | at most 228 and 64 | 228 and 64 | signoff-3 |
+| RTL coverage, lines and branches | 90% | 99.3% and 98.4% | signoff-3 |
+| mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | signoff-3 |
+| logic cells | about 50,000 planned, 100,000 locked ceiling | 72,464 at synthesis | synth-4 |
+| scan chains shifted | 16 | 16 of 16 on the released netlist, in Icarus Verilog | tests/scan, make signoff |
+| hand-off views | load in a fresh timer | 7 of 7 load checks pass | views-2 |
+| CI time | about 20 minutes | 26.9 minutes from a clean clone, on a machine busy with a release run | ci-3 (053946d) |
 
 Clock figures rest on the SRAMs' typical-only timing views, so they are estimates. The trunk
 report is the project's own script (scripts/trunk_report.tcl), run with `make trunk-report`, and
@@ -80,36 +79,28 @@ Closed:
   checks pass, and run in CI.
 - The line FIFO unit bench at depths 6, 8 and 12, the four-state reset check in Icarus, and the
   scan shift simulation of all 16 chains on the released netlist.
-- The flow from synthesis to the released layout, with every class of final-1's misses fixed at
-  its cause: counter read copies and a placement hook that takes the counters' logic with them,
-  repair margins from the measured estimate error, four port reset registers, shift-mode balance
-  of the three trees, chains ordered by leaf buffer, the trunk rule on M6 and M7 at three times
-  the width, repair targets for slew and fanout, and port buffers on every scan port. core_clk
-  setup went from -170.5 ps to +40.2 ps, route markers from 27 to none, and hold buffers from
-  13,697 to 3,840.
+- The flow from synthesis to the released layout, with every class of final-1's and final-2's
+  misses fixed at its cause: counter read copies and a placement hook that takes the counters'
+  logic with them, repair margins from the measured estimate error, four port reset registers,
+  shift-mode balance of the three trees, chains ordered by leaf buffer and never ended on a
+  synchroniser's first stage, the trunk rule on M6 and M7 at three times the width, repair targets
+  for slew and fanout, port buffers on every scan port, shift-mode budgets on every data port in
+  the flow's constraints, SRAM clock buffers placed halfway to their feed, and a leaf buffer for
+  every register that the tree builder hung on a branch net.
 - The ECO stage on the routed database, which sizes first, legalises only changed cells and
   routes only their nets again, and names nets so that the netlist is well formed.
+- The hand-off views, built by `make signoff`, and the integration notes.
 
 Open:
-- Shift-mode hold misses by 3.6 to 4.3 ps on 12 register-port inputs (worst cfg_wdata[23]),
-  because the flow's own constraints give the data ports no budget against scan_clk, so no repair
-  timed them. Func setup and hold are met.
-- Sign-off's crossings check fails: scan chain 14 ends on the first stage of port 3's line FIFO
-  write pointer synchroniser, because the post-CTS chain order looks for the launching register
-  at the D pin and found a hold buffer there.
-- The trunk report's core_clk skew is 87.2 ps against 80 ps, set by port 1's map SRAM clock
-  pins.
-- Both timing fixes above lie in the flow (shift-mode budgets in the flow's constraints and a
-  chain end rule that follows buffers) and need a run from the tree stage, which this release did
-  not make. The post-CTS hook also still names each scan-leg delay buffer and its net alike, which
-  the ECO stage's renaming covers.
-- `make views-compare` (Liberty arcs against sign-off's figures) has not been run on final-2.
-- CI takes 26.9 minutes against an aim of 20.
-- The block is about 72,000 cells against the 50,000 of the plan. The planned size is corrected
-  in the specification.
+- signoff/pending holds one row, the project's own: the block is about 72,000 cells against the
+  50,000 of the plan. The planned size is corrected in the specification.
+- Four mutants survive the default draw (13, 92, 103 and 109). Each was applied by hand and
+  showed no difference at any port, and no test was found that catches it (runs/verify-4.rst).
+- The Liberty models read input checks 22 to 45 ps better at SS than sign-off does, because they
+  carry no on-chip variation inside the block (views-compare-2, doc/integration.rst).
+- CI takes 26.9 minutes against an aim of 20 (ci-3); no CI run was timed on the final commit.
 
-signoff/pending lists each open sign-off item with its figure and the project's own open
-targets. This block is a single level, so flat timing across a hierarchy does not apply.
+This block is a single level, so flat timing across a hierarchy does not apply.
 
 ## Use
 
@@ -121,6 +112,7 @@ targets. This block is a single level, so flat timing across a hierarchy does no
 | `make eco` | timing, slew and route repair on the routed database, written as the flow variant eco |
 | `make trunk-report`, `make routed-image` | the trunk report and the routed picture |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the stand-alone SDC of both modes under build/views/, with their load checks |
+| `make views-compare VIEW_SIGNOFF=<sign-off folder>` | the Liberty models timed as a chip would time them, beside sign-off's slacks of the same ports |
 | `make signoff` | every stage from a clean checkout, the views, the trunk report, the scan shift, unit and four-state checks, and `signoff run signoff/reghin_tcf.toml` |
 
 Required tools: `signoff`, the project's sign-off command; OpenROAD-flow-scripts with its ASAP7
