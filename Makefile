@@ -77,9 +77,10 @@ grt: cts
 route: grt
 	@if [ ! -f $(RESULTS)/5_route.odb ]; then $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; fi
 
+# the stage is redone when its first or its last database is missing, as after a stopped run
 final: route
 	$(call restart,6_1_fill.odb,$(FINAL_INPUTS),6_)
-	@if [ ! -f $(RESULTS)/6_1_fill.odb ]; then $(ORFS) do-finish; fi
+	@if [ ! -f $(RESULTS)/6_1_fill.odb ] || [ ! -f $(RESULTS)/6_final.odb ]; then $(ORFS) do-finish; fi
 
 gds: final
 	$(ORFS) do-gds
