@@ -163,20 +163,36 @@ if {[llength $changed] > 0} {
   puts "eco: [dict size $dirty] nets routed again"
 
   # a pin that loses its access point stops the router (DRT-1231), on nets that were not touched
-  # too: that pin's net loses its wires as well and the route is run again
+  # too: that pin's net loses its wires as well and the route is run again. The error that the
+  # router returns holds only the message's number, so the pin is read from its log, which is
+  # copied into a string while the router runs
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 30 -verbose 1} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 30 -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
       break
     }
-    if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$attempt == 3 || $pins eq ""} {
       error $message
     }
-    set split [string last / $pin_name]
-    set net [[[$block findInst [string range $pin_name 0 [expr {$split - 1}]]] findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    puts "eco: [$net getName] routed again for $pin_name"
     global_route -start_incremental
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    foreach {line pin_name} $pins {
+      set split [string last / $pin_name]
+      set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: no instance for the pin $pin_name in the router's log"
+      }
+      set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+      puts "eco: [$net getName] routed again for $pin_name"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
     global_route -end_incremental
   }
