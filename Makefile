@@ -45,7 +45,7 @@ restart = @mkdir -p $(RESULTS); \
 	elif [ -f $(RESULTS)/$(1) ]; then echo "inputs of $(1) changed: restarting there"; rm -f $(RESULTS)/$(1); fi; \
 	echo "$$sum" > $$stamp
 
-.PHONY: all ci views signoff synth floorplan place cts grt route final gds eco trunk-report power-report ci-flow checks cell-counts placed-timing placed-image routed-image clean-flow
+.PHONY: all ci views signoff synth floorplan place cts grt route final gds eco gate-eco trunk-report power-report ci-flow checks cell-counts placed-timing placed-image routed-image clean-flow
 
 all: place
 	$(MAKE) --no-print-directory placed-timing
@@ -99,13 +99,33 @@ eco: final
 	$(ORFS_ECO) do-6_report do-gds && \
 	$(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_names.tcl run && echo "$$sum" > $$stamp; fi
 
-# the trunk report of the released layout reads the ECO's database
-TRUNK_RESULTS ?= $(ECO_RESULTS)
+# local clock gates whose registers' clock pins pass the slew target at TT are sized up or split,
+# on the ECO stage's routed database, written as a variant of its own (flow/gate_eco_plan.tcl
+# plans at TT, flow/gate_eco.tcl changes and routes)
+GATE_ECO_RESULTS = $(WORK_HOME)/results/asap7/reghin_tcf/gate_eco
+ORFS_GATE_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=gate_eco,$(ORFS))
+GATE_ECO_INPUTS = flow/gate_eco_plan.tcl flow/gate_eco.tcl flow/eco_names.tcl $(ECO_RESULTS)/6_final.odb
+gate-eco: eco
+	@mkdir -p $(GATE_ECO_RESULTS)
+	@sum=$$(cat $(GATE_ECO_INPUTS) | sha256sum | cut -c1-64); stamp=$(GATE_ECO_RESULTS)/6_1_fill.odb.inputs; \
+	if [ -f $(GATE_ECO_RESULTS)/6_final.gds ] && [ "$$sum" = "$$(cat $$stamp 2>/dev/null)" ]; then \
+	echo "gate-eco: inputs unchanged"; \
+	else rm -f $(GATE_ECO_RESULTS)/6_* $(GATE_ECO_RESULTS)/gate_eco_plan.tcl $$stamp && \
+	$(SCRIPT_ENV) RESULTS_DIR=$(GATE_ECO_RESULTS) ECO_BASE_DIR=$(ECO_RESULTS) $(OPENROAD) flow/gate_eco_plan.tcl && \
+	$(ORFS_GATE_ECO) ECO_BASE_DIR=$(ECO_RESULTS) RUN_SCRIPT=$(CURDIR)/flow/gate_eco.tcl run && \
+	$(ORFS_GATE_ECO) do-6_report do-gds && \
+	$(ORFS_GATE_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_names.tcl run && echo "$$sum" > $$stamp; fi
+
+# the released layout is the gate ECO's
+RELEASE_RESULTS = $(GATE_ECO_RESULTS)
+
+# the trunk report of the released layout
+TRUNK_RESULTS ?= $(RELEASE_RESULTS)
 trunk-report:
 	$(SCRIPT_ENV) RESULTS_DIR=$(TRUNK_RESULTS) $(OPENROAD) scripts/trunk_report.tcl | tee $(REPORTS)/trunk_report.txt
 
 # power by group from a sign-off folder and the database that it read
-POWER_DB ?= $(ECO_RESULTS)/6_final.odb
+POWER_DB ?= $(RELEASE_RESULTS)/6_final.odb
 power-report:
 	@test -n "$(SIGNOFF_DIR)" || { echo "power-report: give SIGNOFF_DIR=<sign-off folder of reghin_tcf>"; exit 1; }
 	@mkdir -p $(REPORTS)
@@ -135,11 +155,11 @@ clean-flow:
 	rm -rf $(WORK_HOME)/results/asap7/reghin_tcf/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/reghin_tcf/$(FLOW_VARIANT) \
 		$(WORK_HOME)/objects/asap7/reghin_tcf/$(FLOW_VARIANT) $(WORK_HOME)/reports/asap7/reghin_tcf/$(FLOW_VARIANT)
 
-# whole sign-off from a clean checkout: every stage to the ECO's released layout, the views,
+# whole sign-off from a clean checkout: every stage to the released layout, the views,
 # the project's own checks and signoff
-signoff: eco views
+signoff: gate-eco views
 	$(MAKE) --no-print-directory trunk-report
-	bash tests/scan/run.sh $(ECO_RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt
+	bash tests/scan/run.sh $(RELEASE_RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt
 	bash tests/unit/run.sh
 	bash tests/four_state/run.sh
 	signoff run signoff/reghin_tcf.toml

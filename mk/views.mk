@@ -1,5 +1,5 @@
 # hand-off views of the released layout, each timing view from an openroad session of its own
-VIEW_RESULTS ?= $(ECO_RESULTS)
+VIEW_RESULTS ?= $(RELEASE_RESULTS)
 VIEWS = build/views
 VIEW_WORK = $(VIEWS)/work
 VIEW_CORNERS = SS TT FF
@@ -24,8 +24,9 @@ run_logged = @mkdir -p $(VIEW_WORK); echo "views: $(2)"; \
 
 .PHONY: view-files views-check views-compare
 
-# the database is built only when it is missing: the base layout by make gds, the ECO's by make eco
-VIEW_STAGE = $(if $(filter $(ECO_RESULTS),$(VIEW_RESULTS)),eco,gds)
+# the database is built only when it is missing: the base layout by make gds, the released one by
+# make gate-eco
+VIEW_STAGE = $(if $(filter $(RELEASE_RESULTS),$(VIEW_RESULTS)),gate-eco,gds)
 views:
 	@if [ ! -f $(VIEW_RESULTS)/6_final.gds ]; then $(MAKE) --no-print-directory $(VIEW_STAGE); fi
 	$(MAKE) --no-print-directory view-files views-check
