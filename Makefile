@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES = 8
+# the release flow runs alone on 12 of the 15 cores; CI sets its own (mk/ci.mk)
+NUM_CORES = 12
 FLOW_VARIANT ?= base
 WORK_HOME = $(CURDIR)/build/flow
 RESULTS = $(WORK_HOME)/results/asap7/reghin_tcf/$(FLOW_VARIANT)
@@ -30,7 +31,7 @@ SYNTH_INPUTS = design.json flow/config.mk flow/synth.mk $(wildcard rtl/*.sv)
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/func.sdc $(wildcard constraints/*.sdc) flow/geometry.tcl \
 	flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl $(RESULTS)/1_synth.odb
 PLACE_INPUTS = flow/place.mk flow/units.tcl flow/hold_ports.tcl flow/scan_stitch.tcl flow/supplies.tcl $(RESULTS)/2_floorplan.odb
-CTS_INPUTS = flow/cts.mk flow/trunk.tcl flow/sram_clocks.tcl flow/post_cts.tcl $(RESULTS)/3_place.odb
+CTS_INPUTS = flow/cts.mk flow/trunk.tcl flow/sram_clocks.tcl flow/post_cts.tcl flow/local_gates.tcl $(RESULTS)/3_place.odb
 ROUTE_INPUTS = flow/route.mk flow/global_route.tcl flow/queue_crossings.tcl $(RESULTS)/4_cts.odb
 FINAL_INPUTS = $(RESULTS)/5_route.odb
 
@@ -104,7 +105,7 @@ eco: final
 # plans at TT, flow/gate_eco.tcl changes and routes)
 GATE_ECO_RESULTS = $(WORK_HOME)/results/asap7/reghin_tcf/gate_eco
 ORFS_GATE_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=gate_eco,$(ORFS))
-GATE_ECO_INPUTS = flow/gate_eco_plan.tcl flow/gate_eco.tcl flow/eco_names.tcl $(ECO_RESULTS)/6_final.odb
+GATE_ECO_INPUTS = flow/gate_eco_plan.tcl flow/gate_eco.tcl flow/local_gates.tcl flow/eco_names.tcl $(ECO_RESULTS)/6_final.odb
 gate-eco: eco
 	@mkdir -p $(GATE_ECO_RESULTS)
 	@sum=$$(cat $(GATE_ECO_INPUTS) | sha256sum | cut -c1-64); stamp=$(GATE_ECO_RESULTS)/6_1_fill.odb.inputs; \

@@ -37,26 +37,17 @@ proc resize_gate {name master} {
   replace_cell [get_cells $name] $master
 }
 
-# the copy takes the gate's name with _copy, and its output net that name with _gclk
-proc split_gate {name master x y moved} {
-  global block db
-  resize_gate $name $master
-  set inst [$block findInst $name]
-  set copy [odb::dbInst_create $block [$db findMaster $master] ${name}_copy]
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  foreach pin {CLK ENA SE} {
-    [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
-  }
-  set net [odb::dbNet_create $block ${name}_copy_gclk]
-  $net setSigType CLOCK
-  [$copy findITerm GCLK] connect $net
-  foreach sink $moved {
-    lassign $sink sink_name pin
-    set iterm [[$block findInst $sink_name] findITerm $pin]
-    $iterm disconnect
-    $iterm connect $net
-  }
+source $::env(FLOW_DIR)/local_gates.tcl
+
+# where the plan changes no gate, the ECO stage's layout is written on as it stands
+set plan_file [open $::env(RESULTS_DIR)/gate_eco_plan.tcl]
+set changes [llength [regexp -all -inline -line {^(resize_gate|split_gate) } [read $plan_file]]]
+close $plan_file
+if {$changes == 0} {
+  puts "gate eco: no local gate to change; the ECO stage's layout is written unchanged"
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
 }
 source $::env(RESULTS_DIR)/gate_eco_plan.tcl
 global_connect

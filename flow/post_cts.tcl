@@ -48,6 +48,67 @@ unset_case_analysis [get_ports scan_en]
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/constraints/reghin_tcf_flow.sdc
 
+# local gates sized up or split before the layout is routed, so that the router and the repairs
+# below see them: final-4 left the ICGx4 gates to the routed layout, where 677 of 12,413 register
+# clock pins passed sign-off's 60 ps at TT (worst 103.5 ps), and the gate ECO that sized them on
+# the routed layout needed a second routing and left 154 pins over. The flow times at SS, where
+# an ICG's output slew is 1.45 to 1.5 times its TT slew in the kit's tables (ICGx4, SLVT), so
+# 60 ps at SS on the placement's estimate stands for about 40 ps at TT, 20 ps below sign-off's
+# limit for the routed wires' detours. Each round takes every gate over the target, sizes it to
+# the smallest ICG that meets it with the others as they stand, or splits its registers with a
+# copy of the largest gate; the second round sees the load that the first put on the tree's nets.
+source $::env(FLOW_DIR)/local_gates.tcl
+set local_gate_target 60.0
+estimate_parasitics -placement
+set block [ord::get_db_block]
+for {set round 1} {$round <= 2} {incr round} {
+  set counts [dict create over 0 sized 0 split 0 worst 0.0]
+  foreach inst [$block getInsts] {
+    if {![is_local_gate $inst]} {
+      continue
+    }
+    set start [gate_worst_slew $inst]
+    if {$start > [dict get $counts worst]} {
+      dict set counts worst $start
+    }
+    if {$start <= $local_gate_target} {
+      continue
+    }
+    dict incr counts over
+    set name [$inst getName]
+    set chosen [size_for_target $inst $local_gate_target]
+    if {$chosen ne ""} {
+      replace_cell [get_cells $name] $chosen
+      dict incr counts sized
+    } elseif {[$block findInst ${name}_copy] eq "NULL" && ![string match *_copy* $name]} {
+      lassign [split_plan $inst] moved x y
+      split_gate $name [lindex $local_gate_sizes end] $x $y $moved
+      dict incr counts split
+      puts [format "local gates: %s %.1f ps, %d of %d registers to a copy" $name $start \
+        [llength $moved] [expr {[llength $moved] + [llength [gate_sinks $inst]]}]]
+    } else {
+      replace_cell [get_cells $name] [lindex $local_gate_sizes end]
+      puts [format "local gates: %s %.1f ps, split already, largest size" $name $start]
+    }
+  }
+  puts [format "local gates, round %d: worst register clock slew %.1f ps at SS on the estimate; %d over %.1f ps, %d sized up, %d split" \
+    $round [dict get $counts worst] [dict get $counts over] $local_gate_target [dict get $counts sized] [dict get $counts split]]
+  estimate_parasitics -placement
+}
+set worst_local 0.0
+set over_local 0
+foreach inst [$block getInsts] {
+  if {[is_local_gate $inst]} {
+    set slew [gate_worst_slew $inst]
+    set worst_local [expr {max($worst_local, $slew)}]
+    if {$slew > $local_gate_target} {
+      incr over_local
+    }
+  }
+}
+puts [format "local gates after sizing: worst register clock slew %.1f ps at SS on the estimate, %d gates over %.1f ps" \
+  $worst_local $over_local $local_gate_target]
+
 # each chain is reordered so that flops under one leaf buffer follow each other: a hop then sees
 # no skew and needs no hold buffer. groups keep the order of their first flop in the placed chain
 set block [ord::get_db_block]

@@ -3,7 +3,9 @@ CI_RESULTS = $(WORK_HOME)/results/asap7/reghin_tcf/ci
 CI_LOGS = build/ci
 CI_PARTS = function unit four_state placement checks early
 
-# the flow takes NUM_CORES of the machine's 15 cores and the signoff runs take the rest
+# CI's flow part takes 8 of the machine's 15 cores and the signoff runs take the rest; the
+# release flow's NUM_CORES (12) runs alone
+CI_FLOW_CORES = 8
 SIGNOFF_CORES = 7
 
 ci_function = signoff run signoff/reghin_tcf.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_LOGS)/function
@@ -15,9 +17,9 @@ ci_four_state = bash tests/four_state/run.sh
 # the routability passes of global placement only spread cells against a congestion estimate,
 # which no CI check judges, and took 645 of its 986 iterations in ci-4. Timing-driven placement
 # stays on because its repair changes the netlist that the checks count
-ci_placement = $(MAKE) -j 1 --no-print-directory global-place FLOW_VARIANT=ci SKIP_REPORT_METRICS=1 \
+ci_placement = $(MAKE) -j 1 --no-print-directory global-place FLOW_VARIANT=ci NUM_CORES=$(CI_FLOW_CORES) SKIP_REPORT_METRICS=1 \
 	GPL_ROUTABILITY_DRIVEN=0
-ci_checks = $(MAKE) --no-print-directory checks FLOW_VARIANT=ci STAGE=3_3_place_gp
+ci_checks = $(MAKE) --no-print-directory checks FLOW_VARIANT=ci NUM_CORES=$(CI_FLOW_CORES) STAGE=3_3_place_gp
 ci_early = signoff run signoff/reghin_tcf.toml --early $(CI_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out $(CI_LOGS)/early
 
 # parts side by side, each counted by the exit code that it leaves
