@@ -176,18 +176,128 @@ resized 3,545 cells for 0.1% of area with a timing setup that was not the flow's
 figures say nothing. The combinational logic draws 1.7 mW in all, and downsizing it would give up
 slack that the ECO stage needs, so the flow does not run it.
 
-Open
-----
+Trunk report before fill
+------------------------
 
 A trunk report on the detailed route's database before fill, with parasitics extracted in the
 report's own session, read 235.3 ps of insertion, 31.9 ps of skew, 0.0 ps of spread at the
 regional gates and 82.0 ps between the shift-mode means. A spread of 0.0 ps across eight gates
 spread over the core, and 150 ps less insertion than the estimate, point at parasitics missing
-from that extraction, so these figures are not used; the report on the final stage's extraction is
-still to run.
+from that extraction, so these figures are not used.
 
-At the time of this record, final-4 had finished detailed routing with no marker and was filling
-and extracting the layout. The ECO stage, the views, the trunk
-report on the routed layout, the scan shift check on the new netlist and the sign-off run (with
---record, then make signoff's own step and --release) are still to run, so release v1.2 is not
-signed off and its power goal has no sign-off figure yet.
+ECO stage (eco-11)
+------------------
+
+The trunk report on the final stage's filled and extracted layout read 342.5 ps of insertion,
+61.7 ps of skew, 5.3 ps of spread at the regional gates and 22.3 ps between the shift-mode means.
+The ECO stage then repaired hold from -5.1 ps to +5.0 ps with 42 new or resized cells and 84 nets
+routed again. The router stopped with DRT-1231 (no access point) at the scan enable pin of
+``u_port1.g_profile[1].u_header_fifo.g_entry[2].entry[4]``, whose pin the ECO stage now reads from
+the router's log (commit bea2d1d). A failed detailed route leaves the database without wires, so
+the retry routed the whole layout again (about 52 min) and ended with no marker. The flow's report
+of the ECO layout gave +30.7 ps of setup and +6.0 ps (SS) and +4.2 ps (FF) of hold, and the trunk
+report on it read 341.0 ps of insertion, 59.7 ps of skew, 5.2 ps of gate input spread and 6.3 ps
+between the shift-mode means, each within its limit (350, 80, 10 and 30 ps). The scan shift
+simulation passed on all 16 chains, and the unit and four-state checks passed.
+
+``signoff run signoff/reghin_tcf.toml --record -j 6`` on that layout (signoff-6) ended SIGNOFF
+FAIL. Its power check passed the logic power goal (about 23.5 mW of logic in its instance table at
+TT); the goals check failed only because signoff/pending still held the goal's row, which is
+removed since (commit 2a5d328). The other failure was the clock pin slew at TT:
+
+.. code-block:: text
+
+   clocks  slew/TT  103.48 ps at u_port0.g_profile[2] header store registers; 677 of 12,413 register
+                    clock pins over 60 ps
+
+Each of those pins hangs on a local gate: an ICGx4 from synthesis drives the 28 registers of a
+header store entry or the 33 of a line FIFO slot half, and where the registers lie spread out the
+gate's output slew passes 60 ps. Release v1.1 had no such gate and read 28.1 ps.
+
+Gate ECO (gate-eco-1)
+---------------------
+
+The gate ECO stage (commit 3986ba2) planned on the ECO layout's extraction with the kit's TT
+libraries: the worst local gate read 103.5 ps, as sign-off did. With a 50 ps target it kept 13
+gates, sized 153 up (ICGx5 to ICGx8DC) and split the registers of 10 between the gate and a copy
+beside the farther group. After the change hold read -13.1 ps and 13 hold buffers brought it to
++5.0 ps; 186 cells were new or resized and 420 nets lost their wires. The router stopped with
+DRT-1231 at the same scan enable pin, and the retry routed the whole layout again (3,852, 2,585,
+151, 11 and 0 violations by pass).
+
+The sign-off step of ``make signoff`` on the gate ECO layout (signoff-7) ended SIGNOFF FAIL with
+26 checks passed:
+
+.. code-block:: text
+
+   clocks      slew/TT          82.2 ps at u_port1.u_line_fifo.g_slot[4].low_word[5]/CLK;
+                                154 of 12,413 register clock pins over 60 ps
+   slack       hold/func/FF     -7.8 ps, u_port1.u_line_fifo.g_slot[0].low_word[28] QN to
+               hold/shift/FF    g_slot[3].low_word[27] SI (a scan hop); 10 endpoints, -27.8 ps in all
+   electrical  slew/SS          one pin, _063645_/B2, 0.3241 ns against 0.32 ns
+
+Goals (4 of 4, logic power 23.732 mW against 25.0 mW), record, power, DRC, LVS, equivalence, gate
+simulation, mutants (survivors 92 and 104), IR drop and crossings passed. A second ``--record``
+run on the same layout (signoff-8) wrote the same figures to the build clone's run record; its log
+was lost with the machine before its verdict was read, and its record is not taken into
+runs/signoff.csv, which stays release v1.1's.
+
+Three causes are read from these figures; none was measured apart. The plan judged each gate
+with the others as they were, but sizing 153 gates and adding 10 copies loads the tree's leaf nets
+that feed them, so each gate's input slew, and with it its output slew, can rise above the plan's.
+The whole layout was routed a second time after the plan, so its wires are not those the plan
+read. And the gate ECO repaired hold at the ECO stage's 5 ps margin with global-route parasitics on
+the new nets; after the second full route the scan hop read 12.8 ps less than the repair's +5.0 ps.
+The cause of the slew pin at SS was not read before the machine that held the build was replaced.
+
+Power and size, release v1.1 against final-4
+--------------------------------------------
+
+.. list-table:: Sign-off figures (power at TT on the workload run)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - v1.1 (signoff-3)
+     - final-4 gate ECO (signoff-7)
+     - Change
+   * - Power, all (mW)
+     - 160.6
+     - 153.45
+     - -7.1
+   * - Logic, the total less the SRAM macros (mW)
+     - 30.9
+     - 23.73
+     - -7.2
+   * - SRAM macros (mW)
+     - 129.7
+     - 129.72
+     - 0
+   * - Block at the specification's macro figures (mW)
+     - 65.3
+     - 58.1
+     - -7.2
+   * - Cells at sign-off's synthesis
+     - 72,440
+     - 61,401
+     - -11,039
+   * - Cell area (um2)
+     - 11,039.6
+     - 10,072.7
+     - -966.9
+   * - Wire length (um)
+     - 543,383
+     - 522,513 (signoff-8)
+     - -20,870
+
+The split of final-4's logic power by group from sign-off's instance table (``make power-report``
+on signoff-7's folder) was not made before the machine that held the build was replaced; the split
+at the tree stage on estimated parasitics is the table under Power above.
+
+Open
+----
+
+Release v1.2 is not signed off: clock pin slew, hold at FF in both modes and one slew pin at SS
+fail on final-4's gate ECO layout, and signoff/pending lists them with these figures. The logic
+power goal is met there. The next run, final-5, sizes and splits the local gates in the tree
+stage, on the placement's estimate at SS, before anything is routed (runs/closure-4.rst).

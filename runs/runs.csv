@@ -52,3 +52,9 @@ place-7,b15109c,detailed placement,,156.0 x 179.0,53,,,,,,14869,final-4; release
 cts-9,b15109c,clock tree and repair,,156.0 x 179.0,54,+45.1,,+10.0,,,15054,tree of a821c47 (third start of make signoff in the clone): local gates on their regions' trees and four ungated stages; 2 gates joined again after the tree; 3701 hold buffers; trunk report on estimated parasitics 386.5 ps and 82.3 ps; logic power estimated at 23.5 mW at TT
 grt-5,b15109c,global route and repair,,156.0 x 179.0,55,+45.2,0.00,190 hold buffers,0,,15408,10 registers taken off branch nets; trunk report on estimated parasitics 386.5 ps and 72.2 ps with the shift-mode domain means 31.6 ps apart
 drt-5,b15109c,detailed route,,156.0 x 179.0,55,,,,0,0,,final-4: six passes in 52 min (router 41 min 41 s) with no marker (23234 3810 2623 128 9 0 violations by pass)
+trunk-4,b15109c,trunk report on final-4 filled and extracted,,156.0 x 179.0,,,,,,,,342.5 ps insertion and 61.7 ps skew; gate input spread 5.3 ps; shift-mode means 22.3 ps apart (runs/closure-3.rst)
+eco-11,b15109c,ECO on final-4,,156.0 x 179.0,55,+30.7,0.00,+4.2,0,0,,hold -5.1 to +5.0 ps with 42 new or resized cells and 84 nets; DRT-1231 at a header store scan enable pin so the whole layout was routed again with no marker; trunk report 341.0 ps 59.7 ps spread 5.2 ps shift-mode 6.3 ps; scan shift 16 of 16 chains
+signoff-6,b15109c,whole sign-off run on eco-11,,156.0 x 179.0,,,,,,,,signoff run --record -j 6: SIGNOFF FAIL; clock pin slew 103.48 ps at TT with 677 of 12413 pins over 60 ps; goals failed on the logic power row left in signoff/pending (removed in 2a5d328); logic power about 23.5 mW
+gate-eco-1,b15109c,gate ECO on eco-11,,156.0 x 179.0,,,,+5.0,0,0,,plan at TT: worst 103.5 ps; 13 gates kept 153 sized up 10 split; 13 hold buffers; 186 new or resized cells and 420 nets; DRT-1231 at the same pin so the whole layout was routed again (3852 2585 151 11 0 violations)
+signoff-7,b15109c,sign-off step of make signoff on gate-eco-1,61401,156.0 x 179.0,,+32.4,,-7.8,,,10073,SIGNOFF FAIL with 26 passed; clock pin slew 82.2 ps at TT with 154 pins over 60 ps; hold -7.8 ps at FF in func and shift on a line FIFO scan hop (10 endpoints); one slew pin 0.3241 ns at SS; logic power 23.732 mW (goal met) of 153.452 mW
+signoff-8,b15109c,whole sign-off run on gate-eco-1,61401,156.0 x 179.0,,+32.4,,-7.8,,,10073,signoff run --record -j 6: the build clone's run record held the same figures as signoff-7 with 522513 um of wire; log lost with the machine before its verdict was read; record not taken into runs/signoff.csv

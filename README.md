@@ -79,7 +79,7 @@ branch, so a release is identified by this table and not by its tag.
 |---|---|---|---|---|
 | v1.0 | 310e6ec names it, but no one commit was read by every stage, since final-2 was started again in the same build after each fix of the tree and ECO stages | final-2, ECO stage eco-9 | not signed off; signoff-2 left slack (shift hold -4.3 ps) and crossings failing and was cut short before its verdict | not recorded; the power check passed |
 | v1.1 | 7b36b47 (named as released at 9ac7a42) | final-3, ECO stage eco-10 | SIGNOFF PASS in signoff-3, signoff-4 and signoff-5 (`--release`) | 160.6 mW, 129.7 mW of it in the SRAM macros and 30.9 mW in the logic |
-| v1.2 | a821c47 for the tree stage on (run final-4 under way) | final-4 | not run | estimated 23.5 mW of logic at the tree stage, no sign-off figure |
+| v1.2 | a821c47 for the tree stage on, with the ECO stage of bea2d1d and the gate ECO of 3986ba2 (run final-4) | final-4, ECO stage eco-11, gate ECO gate-eco-1 | not signed off: SIGNOFF FAIL in signoff-6 (ECO layout) and signoff-7 (gate ECO layout) on clock pin slew, hold at FF and one slew pin at SS | 153.45 mW in signoff-7, 23.73 mW of it in the logic (goal met) |
 
 Release v1.1 and commit 7b36b47 remain the released design until release v1.2 is signed off. To
 build it again, check out 7b36b47 (or 9ac7a42, which adds only documents and run records to it) in
@@ -94,15 +94,26 @@ of the 30.9 mW in register clock pins and the clock tree, and 4.7 mW of it in he
 and line FIFO storage that load in under 2% of cycles. Release v1.2 therefore gives each header
 store entry and each half of a line FIFO slot a local clock gate (176 gates, design review DR-25
 to DR-37), which also removes their hold multiplexers: synthesis gives 61,425 cells against
-72,464. The release run final-4 (runs/closure-3.rst) is under way. Its figures so far:
+72,464. Its release run final-4 (runs/closure-3.rst) was built by `make signoff` in a clean clone;
+every stage from the tree on read the files of a821c47, the ECO stage those of bea2d1d and the gate
+ECO those of 3986ba2 (the earlier stages' inputs have the same content in all three). Its figures:
 
 | stage | figure | run |
 |---|---|---|
 | synthesis | 61,425 cells, 13,339 um2, 184 clock gates | final-4 |
 | placement | 53% utilization (release v1.1: 57%) | final-4 |
-| tree and repair | +45.1 ps at the repair's 45 ps margin, 3,701 hold buffers; logic power estimated at 23.5 mW at TT with the workload's activity on estimated parasitics (the project's own estimate, not sign-off's) | final-4, trees-1 |
-| global route | no overflow, repair met +45.2 ps, 190 hold buffers, 55% utilization; trunk report on estimated parasitics 386.5 ps and 72.2 ps (release v1.1's tree read 355.0 ps and 76.5 ps so and routed to 306.4 ps and 61.1 ps) | final-4 |
+| tree and repair | +45.1 ps at the repair's 45 ps margin, 3,701 hold buffers | final-4 |
+| global route | no overflow, repair met +45.2 ps, 190 hold buffers, 55% utilization | final-4 |
 | detailed route | no marker after six passes, 52 min | drt-5 |
+| trunk report on the filled and extracted layout | 342.5 ps insertion, 61.7 ps skew, 5.3 ps gate input spread, 22.3 ps between the shift-mode means | trunk-4 |
+| ECO stage | hold -5.1 to +5.0 ps, 42 cells; the whole layout routed again after DRT-1231, no marker; setup +30.7 ps; trunk report 341.0 ps, 59.7 ps, 5.2 ps and 6.3 ps, each within its limit | eco-11 |
+| sign-off on the ECO layout | SIGNOFF FAIL: clock pin slew 103.5 ps at TT, 677 of 12,413 pins over 60 ps, at the local gates | signoff-6 |
+| gate ECO | 153 local gates sized up and 10 split; the whole layout routed again after DRT-1231 | gate-eco-1 |
+| sign-off on the gate ECO layout | SIGNOFF FAIL with 26 checks passed: clock pin slew 82.2 ps, 154 pins over; hold -7.8 ps at FF on a scan hop; one pin 0.3241 ns over 0.32 ns at SS. Logic power 23.73 mW against the 25.0 mW goal (met), 153.45 mW in all; setup +32.4 ps; 61,401 cells at sign-off's synthesis; cell area 10,072.7 um2 (release v1.1: 11,039.6) | signoff-7 |
+
+Release v1.2's next run, final-5, sizes and splits the local gates in the tree stage on the
+placement's estimate, so that they are routed once and the tree stage's hold repair sees them
+(commit 2f25c5b, runs/closure-4.rst).
 
 Until release v1.2 is signed off, the other figures in this README are those of release v1.1.
 
@@ -134,18 +145,18 @@ Closed:
 - The hand-off views, built by `make signoff`, and the integration notes.
 
 Open:
-- Release v1.2 is not signed off. Its release run final-4 had finished detailed routing with the
-  local clock gates and the new tree (runs/closure-3.rst); the ECO stage, the views, the trunk
-  report and scan shift check on the routed layout, and the sign-off runs (`--record`, make
-  signoff's own step and `--release`) are still to run. Until then the logic power goal has no
-  sign-off figure, only the project's estimate of 23.5 mW at the tree stage.
-- The trunk report of final-4 on estimated parasitics reads 386.5 ps of insertion and a 31.6 ps
-  spread of the shift-mode means after global routing, over their limits of 350 ps and 30 ps.
-  Release v1.1's tree read 48.6 ps less insertion once routed, but final-4's routed figures are
-  not measured yet.
-- signoff/pending holds two rows: the block's size (61,425 cells at synthesis of release v1.2,
-  against the 50,000 of the plan, which the specification corrects) and the logic power goal
-  (release v1.1: 30.9 mW against 25.0 mW).
+- Release v1.2 is not signed off. On final-4's gate ECO layout sign-off fails on clock pin slew
+  at TT (82.2 ps, 154 of 12,413 pins over 60 ps), hold at FF in both modes (-7.8 ps on a line FIFO
+  scan hop) and one slew pin at SS (0.3241 ns against 0.32 ns); signoff/pending lists the three
+  with these figures. Two attempts at the clock pin slew are measured (none, then the gate ECO on
+  the routed layout); the third, sizing in the tree stage (final-5), is started and not measured
+  (runs/closure-4.rst). The logic power goal is met on that layout (23.73 mW).
+- signoff/pending also holds the block's size (61,425 cells at synthesis of release v1.2, against
+  the 50,000 of the plan, which the specification corrects).
+- The router stops with DRT-1231 (no access point) at one header store scan enable pin after the
+  ECO stage's changes, and the retry then routes the whole layout again; the cause is not found.
+- The power by group of final-4 from sign-off's instance table was not made; runs/closure-3.rst
+  gives the split on estimated parasitics at the tree stage.
 - Two mutants survive the current draw (92 and 104), each a change that the explanations of
   runs/verify-4.rst cover (doc/verification.rst).
 - The Liberty models read input checks 22 to 45 ps better at SS than sign-off does, because they
