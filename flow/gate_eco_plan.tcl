@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
     dict incr counts sized
   } else {
     lassign [split_plan $inst] moved x y
-    puts $plan [list split_gate $name [lindex $local_gate_sizes end] $x $y $moved]
+    puts $plan [list split_gate $name [lindex $::local_gate_sizes end] $x $y $moved]
     puts [format "gate eco: %-64s %6.1f ps; %d of %d registers to a copy of the gate" \
       $name $start [llength $moved] [llength [gate_sinks $inst]]]
     dict incr counts split

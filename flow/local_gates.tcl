@@ -6,7 +6,7 @@
 # A local gate (ICGx4 from synthesis) drives the 28 registers of a header store entry or the 33 of
 # a line FIFO slot half. Sign-off holds every register clock pin to 60 ps of slew at TT.
 
-set local_gate_sizes {ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+set ::local_gate_sizes {ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 
 # the ports' ingress and builder gates are the regional gates; every other ICG is a local gate
 proc is_local_gate {inst} {
@@ -128,7 +128,7 @@ proc split_gate {name master x y moved} {
 # the smallest size that brings the gate's worst register clock pin to the target, or "" where
 # even the largest does not; the gate is left as it was
 proc size_for_target {inst target} {
-  global local_gate_sizes
+  set local_gate_sizes $::local_gate_sizes
   set name [$inst getName]
   set original [[$inst getMaster] getName]
   set chosen ""

@@ -82,12 +82,12 @@ for {set round 1} {$round <= 2} {incr round} {
       dict incr counts sized
     } elseif {[$block findInst ${name}_copy] eq "NULL" && ![string match *_copy* $name]} {
       lassign [split_plan $inst] moved x y
-      split_gate $name [lindex $local_gate_sizes end] $x $y $moved
+      split_gate $name [lindex $::local_gate_sizes end] $x $y $moved
       dict incr counts split
       puts [format "local gates: %s %.1f ps, %d of %d registers to a copy" $name $start \
         [llength $moved] [expr {[llength $moved] + [llength [gate_sinks $inst]]}]]
     } else {
-      replace_cell [get_cells $name] [lindex $local_gate_sizes end]
+      replace_cell [get_cells $name] [lindex $::local_gate_sizes end]
       puts [format "local gates: %s %.1f ps, split already, largest size" $name $start]
     }
   }
