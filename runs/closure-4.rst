@@ -2,7 +2,11 @@ Closure run final-5
 ===================
 
 Run final-5 is the second release run of release 1.2. ``make signoff`` began at 14:16 in a clean
-clone of commit 2f25c5b with an empty build folder and NUM_CORES 12.
+clone of commit 2f25c5b with an empty build folder and NUM_CORES 12. Synthesis, floorplan and
+placement ran; the tree stage built the tree and joined the same two local gates without a clock as
+final-4 did, then stopped in its hook with ``can't read "local_gate_sizes": no such variable``,
+since the flow sources the hook inside a procedure. Commit be73729 holds the sizes as a global, and
+``make cts`` was started again in the same build folder at 16:59, at the tree stage.
 
 Local gates in the tree stage
 -----------------------------
@@ -24,3 +28,12 @@ leaf nets. The hold repair of the tree stage, at its 10 ps margin and with the g
 repairs after it, then sees the gates as they will be routed. The gate ECO stays as a check on the
 routed layout with its 50 ps target at TT, and writes the ECO layout on unchanged where no gate
 passes it.
+
+Status
+------
+
+At the time of this record the tree stage of be73729 was running. Its local gate figures, the
+routed layout, the trunk report and the sign-off run of final-5 are not measured, so this third
+attempt at the clock pin slew has no figure yet. ``scripts/local_gate_slew.tcl`` reports the
+register clock pin slew behind the local gates at TT on a stage database, for the tree stage's
+database and the routed one.

@@ -113,7 +113,8 @@ ECO those of 3986ba2 (the earlier stages' inputs have the same content in all th
 
 Release v1.2's next run, final-5, sizes and splits the local gates in the tree stage on the
 placement's estimate, so that they are routed once and the tree stage's hold repair sees them
-(commit 2f25c5b, runs/closure-4.rst).
+(commits 2f25c5b and be73729, runs/closure-4.rst). final-5 has run synthesis, floorplan and
+placement; its tree stage is not finished, so it has no figure yet.
 
 Until release v1.2 is signed off, the other figures in this README are those of release v1.1.
 
