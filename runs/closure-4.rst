@@ -29,11 +29,31 @@ repairs after it, then sees the gates as they will be routed. The gate ECO stays
 routed layout with its 50 ps target at TT, and writes the ECO layout on unchanged where no gate
 passes it.
 
+Tree stage of be73729
+---------------------
+
+The hook's own lines in the tree stage's log (make cts, started again at 16:59):
+
+.. code-block:: text
+
+   local gates: 2 of 176 joined again after the tree
+   local gates, round 1: worst register clock slew 109.7 ps at SS on the estimate; 171 over 60.0 ps, 165 sized up, 6 split
+   local gates, round 2: worst register clock slew 60.0 ps at SS on the estimate; 3 over 60.0 ps, 3 sized up, 0 split
+   local gates after sizing: worst register clock slew 60.0 ps at SS on the estimate, 1 gates over 60.0 ps
+
+The six split gates are port 0 profile 2 header store entries, the same registers where sign-off
+read 103.48 ps at TT on final-4's routed layout (signoff-6). That 103.5 ps at TT against 109.7 ps
+at SS on the placement's estimate, with SS about 1.5 times TT, puts the routed slew near 1.4 times
+the estimate for these nets. By that ratio the 60 ps target at SS on the estimate stands for about
+57 ps at TT once routed, not 40 ps, which leaves almost no margin against sign-off's 60 ps. The
+target needs to come down to about 40 ps at SS on the estimate before this attempt is judged;
+this is a reading of two figures on different layouts, not a measured correlation.
+
 Status
 ------
 
-At the time of this record the tree stage of be73729 was running. Its local gate figures, the
-routed layout, the trunk report and the sign-off run of final-5 are not measured, so this third
-attempt at the clock pin slew has no figure yet. ``scripts/local_gate_slew.tcl`` reports the
-register clock pin slew behind the local gates at TT on a stage database, for the tree stage's
-database and the routed one.
+The tree stage's repair, routing, the trunk report and the sign-off run of final-5 were not run
+to an end: the run was stopped after the lines above. This third attempt at the clock pin slew
+therefore has no routed figure. ``scripts/local_gate_slew.tcl`` reports the register clock pin
+slew behind the local gates at TT on a stage database, for the tree stage's database and the
+routed one; it has not been run yet.
