@@ -58,4 +58,4 @@ signoff-6,b15109c,whole sign-off run on eco-11,,156.0 x 179.0,,,,,,,,signoff run
 gate-eco-1,b15109c,gate ECO on eco-11,,156.0 x 179.0,,,,+5.0,0,0,,plan at TT: worst 103.5 ps; 13 gates kept 153 sized up 10 split; 13 hold buffers; 186 new or resized cells and 420 nets; DRT-1231 at the same pin so the whole layout was routed again (3852 2585 151 11 0 violations)
 signoff-7,b15109c,sign-off step of make signoff on gate-eco-1,61401,156.0 x 179.0,,+32.4,,-7.8,,,10073,SIGNOFF FAIL with 26 passed; clock pin slew 82.2 ps at TT with 154 pins over 60 ps; hold -7.8 ps at FF in func and shift on a line FIFO scan hop (10 endpoints); one slew pin 0.3241 ns at SS; logic power 23.732 mW (goal met) of 153.452 mW
 signoff-8,b15109c,whole sign-off run on gate-eco-1,61401,156.0 x 179.0,,+32.4,,-7.8,,,10073,signoff run --record -j 6: the build clone's run record held the same figures as signoff-7 with 522513 um of wire; log lost with the machine before its verdict was read; record not taken into runs/signoff.csv
-final-5-place,2f25c5b,synthesis and placement,,156.0 x 179.0,53,,,,,,14869,release run final-5 in a clean clone of 2f25c5b with NUM_CORES 12: synthesis 13339 um2 and placement 14869 um2 at 53% (the same figures as final-4); its tree stage stopped in the hook on an unset variable (fixed in be73729); started again at 16:59 it sized 168 local gates and split 6 to 60.0 ps at SS on the estimate (109.7 ps before) and was stopped before repair
+final-5-place,2f25c5b,synthesis and placement,,156.0 x 179.0,53,,,,,,14869,release run final-5 in a clean clone of 2f25c5b with NUM_CORES 12: synthesis 13339 um2 and placement 14869 um2 at 53% (the same figures as final-4); its tree stage stopped in the hook on an unset variable (fixed in be73729); started again at 16:59 it sized 165 local gates and split 6 then sized 3 more to 60.0 ps at SS on the estimate (109.7 ps before) and was stopped before repair

@@ -114,7 +114,7 @@ ECO those of 3986ba2 (the earlier stages' inputs have the same content in all th
 Release v1.2's next run, final-5, sizes and splits the local gates in the tree stage on the
 placement's estimate, so that they are routed once and the tree stage's hold repair sees them
 (commits 2f25c5b and be73729, runs/closure-4.rst). final-5 has run synthesis, floorplan and
-placement; its tree stage sized 168 local gates and split 6, to a worst 60.0 ps at SS on the
+placement; its tree stage sized 165 local gates up and split 6 in a first round and sized 3 in a second, to a worst 60.0 ps at SS on the
 placement's estimate, and the run was stopped there. Read against final-4's routed 103.5 ps at TT,
 that target stands for about 57 ps at TT once routed, so it needs to come down to about 40 ps at SS
 before the run is taken further (runs/closure-4.rst).
