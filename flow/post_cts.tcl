@@ -52,16 +52,19 @@ source $::env(PROJECT_DIR)/constraints/reghin_tcf_flow.sdc
 # below see them: final-4 left the ICGx4 gates to the routed layout, where 677 of 12,413 register
 # clock pins passed sign-off's 60 ps at TT (worst 103.5 ps), and the gate ECO that sized them on
 # the routed layout needed a second routing and left 154 pins over. The flow times at SS, where
-# an ICG's output slew is 1.45 to 1.5 times its TT slew in the kit's tables (ICGx4, SLVT), so
-# 60 ps at SS on the placement's estimate stands for about 40 ps at TT, 20 ps below sign-off's
-# limit for the routed wires' detours. Each round takes every gate over the target, sizes it to
+# an ICG's output slew is 1.45 to 1.5 times its TT slew in the kit's tables (ICGx4, SLVT). On
+# final-4 the gates' worst was 109.7 ps at SS on this estimate and 103.5 ps at TT on the routed
+# layout, so the routed wires add about as much as the corner takes away: a target of 60 ps at SS
+# here stood for about 57 ps at TT routed, too close to sign-off's 60 ps. The target of 40 ps at
+# SS stands for about 38 ps at TT routed (an inference from those two figures, not a measured
+# correlation). Each round takes every gate over the target, sizes it to
 # the smallest ICG that meets it with the others as they stand, or splits its registers with a
-# copy of the largest gate; the second round sees the load that the first put on the tree's nets.
+# copy of the largest gate; later rounds see the load that the earlier ones put on the tree's nets.
 source $::env(FLOW_DIR)/local_gates.tcl
-set local_gate_target 60.0
+set local_gate_target 40.0
 estimate_parasitics -placement
 set block [ord::get_db_block]
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   set counts [dict create over 0 sized 0 split 0 worst 0.0]
   foreach inst [$block getInsts] {
     if {![is_local_gate $inst]} {
