@@ -57,3 +57,6 @@ to an end: the run was stopped after the lines above. This third attempt at the 
 therefore has no routed figure. ``scripts/local_gate_slew.tcl`` reports the register clock pin
 slew behind the local gates at TT on a stage database, for the tree stage's database and the
 routed one; it has not been run yet.
+
+Run final-6 (runs/closure-5.rst) took this attempt on with the target at 40 ps at SS on the
+estimate, in three rounds.

@@ -59,3 +59,15 @@ gate-eco-1,b15109c,gate ECO on eco-11,,156.0 x 179.0,,,,+5.0,0,0,,plan at TT: wo
 signoff-7,b15109c,sign-off step of make signoff on gate-eco-1,61401,156.0 x 179.0,,+32.4,,-7.8,,,10073,SIGNOFF FAIL with 26 passed; clock pin slew 82.2 ps at TT with 154 pins over 60 ps; hold -7.8 ps at FF in func and shift on a line FIFO scan hop (10 endpoints); one slew pin 0.3241 ns at SS; logic power 23.732 mW (goal met) of 153.452 mW
 signoff-8,b15109c,whole sign-off run on gate-eco-1,61401,156.0 x 179.0,,+32.4,,-7.8,,,10073,signoff run --record -j 6: the build clone's run record held the same figures as signoff-7 with 522513 um of wire; log lost with the machine before its verdict was read; record not taken into runs/signoff.csv
 final-5-place,2f25c5b,synthesis and placement,,156.0 x 179.0,53,,,,,,14869,release run final-5 in a clean clone of 2f25c5b with NUM_CORES 12: synthesis 13339 um2 and placement 14869 um2 at 53% (the same figures as final-4); its tree stage stopped in the hook on an unset variable (fixed in be73729); started again at 16:59 it sized 165 local gates and split 6 then sized 3 more to 60.0 ps at SS on the estimate (109.7 ps before) and was stopped before repair
+final-6-place,b15109c,synthesis and placement,61425,156.0 x 179.0,53,,,,,,14869,release run final-6 in a clean clone of 1c09ce8 with NUM_CORES 12 on an idle machine: synthesis 13339 um2 and placement 14869 um2 at 53% (the same figures as final-4 and final-5)
+final-6-cts,b15109c,tree stage,,156.0 x 179.0,54,+45.1,,+10.0,,,15054,local gates to 40 ps at SS on the estimate in three rounds: worst 110.1 to 51.8 ps; 176 gates became 287 (111 split); 3902 hold buffers; local_gate_slew.tcl at TT on the estimate: worst 46.6 ps and no pin over 60 ps
+final-6-grt,b15109c,global route,,156.0 x 179.0,56,+45.1,,+10.0,0,,15570,no overflow; 191 hold buffers
+drt-6,b15109c,detailed route,,156.0 x 179.0,56,,,,0,0,,final-6: no marker after seven passes in 974 s (23595 4034 2702 83 17 14 14 0 violations by pass)
+eco-12,b15109c,ECO on final-6,,156.0 x 179.0,,+30.3,0.00,+5.0,0,98,,hold -11.4 to +5.0 ps with 46 hold buffers (49 new or resized cells and 97 nets); DRT-1231 at an untouched pass-through scan enable pin so the whole layout was routed again and stalled at 98 markers from the sixth to the 30th pass; the layout was written with them
+gate-eco-2,b15109c,gate ECO on eco-12,,156.0 x 179.0,,+31.1,,+5.4,0,0,,plan at TT: worst 50.6 ps; 286 gates kept and 1 split (9 of 15 registers to a copy); 3 new or resized cells and 8 nets; the router started from eco-12's layout and ended with no marker (63 43 40 2 0 by pass)
+trunk-5,b15109c,trunk report on gate-eco-2,,156.0 x 179.0,,,,,,,,340.0 ps insertion and 59.7 ps skew; gate input spread 5.9 ps; line_clk 152.5 and 13.2 ps; shift-mode means 3.9 ps apart and 59.7 ps skew (runs/trunk_report.txt)
+signoff-9,b15109c,sign-off step of make signoff on gate-eco-2 at 1c09ce8,61401,156.0 x 179.0,,+31.1,,+5.3,,,10200,SIGNOFF FAIL with 25 passed: only three pending rows with nothing failing under them and the record of release 1.1; clock pin slew 47.8 ps; logic power 24.46 mW; make signoff 131 min 28 s
+signoff-10,b15109c,signoff run --record on gate-eco-2 at ce6aec4,61401,156.0 x 179.0,,+31.1,,+5.3,,,10200,SIGNOFF PASS with 28 passed in 13 min 10 s at -j 12; logic power 24.460 mW of 154.180 mW; clock pin slew 47.8 ps at TT; SS slew 0.3092 ns; drop 2.47% and 2.70%
+power-2,b15109c,power by group of signoff-9,,,,,,,,,,logic 24.460 mW: clock network 9.973 (local gates 0.549 and leaf buffers 6.364); register clock pins 9.005; combinational 1.562; hold buffers 1.121; other buffers 2.145 (runs/power-2.rst)
+signoff-11,b15109c,sign-off step of make signoff on gate-eco-2 at 0e9a2bb,61401,156.0 x 179.0,,+31.1,,+5.3,,,10200,SIGNOFF PASS with 29 passed (record among them); no flow stage ran again; make signoff exited 0 after 20 min 31 s
+signoff-12,b15109c,signoff run --release on gate-eco-2 at 0e9a2bb,61401,156.0 x 179.0,,+31.1,,+5.3,,,10200,SIGNOFF PASS with 29 passed under the release bars in 20 min 41 s at -j 6 beside signoff-11

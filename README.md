@@ -9,62 +9,72 @@ banks that swap on the 125 us frame strobe. Headers, fragment tails and idle fil
 block is one flat level, `reghin_tcf`, in ASAP7 at 1.125 GHz, with 24 SRAM macros and a core_clk
 trunk that feeds eight regional clock gates.
 
-<img src="runs/block.png" alt="layout of final-3" width="480">
+<img src="runs/block.png" alt="layout of final-6" width="480">
 
-The released layout of run final-3, the ECO stage's database (release v1.1, RTL of 3a4de35, flow
-of 184e851), drawn by `scripts/block_image.py`: cells coloured by port and unit, the queue SRAM rows
-on the left, the pass-through column with the core_clk trunk and its eight regional gates in the
-middle, the map SRAMs and the line side on the right.
+The released layout of run final-6, the gate ECO's database (release v1.2, RTL of b15109c), drawn
+by `scripts/block_image.py`: cells coloured by port and unit, the queue SRAM rows on the left, the
+pass-through column with the core_clk trunk and its eight regional gates in the middle, the map
+SRAMs and the line side on the right.
 
-**Release v1.1 is signed off.** It is the layout of run final-3, built by `make signoff` in a
-clean clone of commit 2e9ec61 with build/ empty. Three commits were pulled into the clone before
-the stages that read them began: 184e851 (the global-route hook) during the tree stage, and 94f88e9
-and 7b36b47 (pending rows and records only) during global routing and the ECO stage. Every stage
-therefore read the files of 7b36b47 (runs/closure-2.rst). Its sign-off run signoff-3 (`signoff run
-signoff/reghin_tcf.toml --record`, started beside the views step of that make signoff) ends
-`SIGNOFF PASS reghin_tcf`, with 28 checks passed and six not applicable. The sign-off step of that
-make signoff (`signoff run signoff/reghin_tcf.toml`, signoff-4) also ends `SIGNOFF PASS
-reghin_tcf`, with 29 checks passed, its record check among them. make signoff exited 0 after
-19,280 s (5 h 21 min). The machine ran other jobs beside it, among them the sign-off run signoff-3
-during the views step, so this is not the time of an idle machine. `signoff run
-signoff/reghin_tcf.toml --release` on the same layout (signoff-5) also ends `SIGNOFF PASS
-reghin_tcf`, with 29 checks passed under the release bars.
+**Release v1.2 is signed off.** It is the layout of run final-6, built by `make signoff` in a clean
+clone of commit 1c09ce8 with build/ empty (runs/closure-5.rst). Two commits were pulled into that
+clone after its flow had ended, and neither changes a file that a flow stage reads: ce6aec4 takes
+three rows out of signoff/pending, and 0e9a2bb holds the sign-off record in runs/signoff.csv.
+`make signoff` was then run again in the same clone at 0e9a2bb; every flow stage found its inputs
+unchanged, so the layout is that of the first run, and the trunk report, scan shift, unit and
+four-state checks and the sign-off run were made again. Every stage of release v1.2 therefore read
+the files of 0e9a2bb.
 
-Every figure below comes from final-3, whose stages read the files of commit 7b36b47, unless the
-row names another run. The run table is runs/runs.csv, each run has a short record under runs/,
-runs/closure-2.rst follows final-3 class by class against final-2, and runs/signoff.csv holds the
-figures of its sign-off run.
+- signoff-9, the sign-off step of the first `make signoff` (at 1c09ce8): SIGNOFF FAIL, only because
+  three rows of signoff/pending had nothing failing under them and the record still held release
+  v1.1's figures. make signoff took 131 min 28 s on an otherwise idle machine of 15 cores (two
+  one-thread report sessions of a few minutes ran beside it).
+- signoff-10 (`signoff run signoff/reghin_tcf.toml --record`, at ce6aec4): `SIGNOFF PASS
+  reghin_tcf`, 28 checks passed.
+- signoff-11, the sign-off step of `make signoff` at 0e9a2bb: `SIGNOFF PASS
+  reghin_tcf`, 29 checks passed, its record check among them. make signoff exited 0 after 20 min
+  31 s, since no flow stage ran again.
+- signoff-12 (`signoff run signoff/reghin_tcf.toml --release`, at 0e9a2bb, beside signoff-11):
+  `SIGNOFF PASS reghin_tcf`, 29 checks passed under the release bars.
+
+Every figure below comes from final-6 and its sign-off run signoff-10, whose figures signoff-11
+repeats, unless the row names another run. The run table is runs/runs.csv, each run has a short
+record under runs/, runs/closure-5.rst follows final-6 stage by stage, runs/power-2.rst splits its
+power by group against release v1.1, and runs/signoff.csv holds the figures of its sign-off run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack at SS, worst of all clocks, 5% OCV, 27 ps core_clk uncertainty | 0 ps | +35.3 ps, at a core_clk counter (final-2: +40.2 ps) | signoff-3 |
-| hold slack, func, SS to FF | 0 ps | +5.9 ps at FF | signoff-3 |
-| hold slack, shift | 0 ps | +5.9 ps at FF (final-2: -4.3 ps) | signoff-3 |
-| crossings | pass | pass (final-2: chain 14 ended on a synchroniser's first stage) | signoff-3 |
-| clock pin slew at TT, clock checks | at most 60 ps | 28.1 ps; port skew and trees pass (final-2: 106.0 ps on 3 pins, run clocks-1) | signoff-3 |
-| structure, LVS, equivalence, bench, coverage, parasitics, electrical | pass | pass | signoff-3 |
-| DRC, IR drop, routing, power, gate simulation, mutants | as the specification | pass; DRC on 65 of 323 windows as sign-off draws them, drop 2.47% on VDD and 2.71% on VSS, 160.6 mW | signoff-3 |
-| logic power on the workload run at TT, without the SRAM macros | at most 25.0 mW, a goal added after release v1.1 | 30.9 mW, missed (160.6 mW in all, 129.7 mW of it in the SRAM macros) | signoff-3 |
-| global route overflow | none | none; 288 to 327 nets over each queue SRAM row | grt-4 |
-| detailed route markers | none | none | drt-4, eco-10 |
-| core_clk insertion delay | at most 350 ps | 306.4 ps worst (final-2: 330.9 ps) | trunk report |
-| core_clk skew across regions and the pass-through | at most 80 ps | 61.1 ps (final-2: 87.2 ps) | trunk report |
-| regional gate clock inputs | within 25 ps | 1.7 ps | trunk report |
-| line_clk insertion and skew | 350 ps and 80 ps | 146.2 ps and 10.4 ps | trunk report |
-| core_clk flops behind regional gates | at least 65% | 87.4% | trunk report |
-| shift-mode tree means, spread and skew | 30 ps and 100 ps | 4.0 ps and 61.1 ps | trunk report |
-| hold buffers | well under final-1's 13,697 | 4,149 (final-2: 3,840) | runs/hold-classes-3.rst |
+| setup slack at SS, worst of all clocks, 5% OCV, 27 ps core_clk uncertainty | 0 ps | +31.1 ps, at a core_clk counter (release v1.1: +35.3 ps) | signoff-10 |
+| hold slack, func, SS to FF | 0 ps | +5.3 ps at FF, at a queue SRAM write data pin (release v1.1: +5.9 ps) | signoff-10 |
+| hold slack, shift | 0 ps | +5.3 ps at FF (release v1.1: +5.9 ps) | signoff-10 |
+| crossings | pass | pass | signoff-10 |
+| clock pin slew at TT, clock checks | at most 60 ps | 47.8 ps, 0 of 12,413 pins over; port skew and trees pass (final-4: 103.5 ps, 677 pins over) | signoff-10 |
+| pin slew and capacitance at SS, TT and FF | 0.32 ns and 23.04 fF | 0.3092 ns and 14.47 fF worst | signoff-10 |
+| structure, LVS, equivalence, bench, coverage, parasitics, gate simulation | pass | pass | signoff-10 |
+| DRC, IR drop, routing, power, mutants | as the specification | pass; DRC on 65 of 323 windows as sign-off draws them, drop 2.47% on VDD and 2.70% on VSS, 154.18 mW | signoff-10 |
+| logic power on the workload run at TT, without the SRAM macros | at most 25.0 mW | 24.46 mW (release v1.1: 30.87 mW); 154.18 mW in all, 129.72 mW of it in the SRAM macros | signoff-10, runs/power-2.rst |
+| block power for the chip's budget, SRAMs at the specification's figures | none | 58.86 mW (release v1.1: 65.3 mW) | runs/power-2.rst |
+| global route overflow | none | none | final-6 |
+| detailed route markers | none | none at detailed route and after the gate ECO; the ECO stage wrote 98, which the gate ECO's router cleared | final-6, signoff-10 routing and drc |
+| core_clk insertion delay | at most 350 ps | 340.0 ps worst | trunk report, final-6 |
+| core_clk skew across regions and the pass-through | at most 80 ps | 59.7 ps | trunk report, final-6 |
+| regional gate clock inputs | within 25 ps | 5.9 ps | trunk report, final-6 |
+| line_clk insertion and skew | 350 ps and 80 ps | 152.5 ps and 13.2 ps | trunk report, final-6 |
+| core_clk flops behind regional gates | at least 65% | 87.4%; 5,168 registers also behind 288 local gates | trunk report, final-6 |
+| shift-mode tree means, spread and skew | 30 ps and 100 ps | 3.9 ps and 59.7 ps | trunk report, final-6 |
+| hold buffers | well under final-1's 13,697 | 4,141 (release v1.1: 4,153) | runs/power-2.rst |
 | outline | die at most 29,400 um2 | 29,356.5 um2, core 155.952 x 179.010 um | flow/floorplan.mk |
-| core aspect, height over width | 1.0 to 1.3 | 1.148 (die 1.146) | eco-10, scripts/slvt_share.tcl |
-| utilization | 52% at the start | 57% placed, 59% routed | place-6, grt-4 |
-| codeword_line_cycles and ingress_burst_cycles | at most 228 and 64 | 228 and 64 | signoff-3 |
-| RTL coverage, lines and branches | 90% | 99.3% and 98.4% | signoff-3 |
-| mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | signoff-3 |
-| SLVT share of cells | at most 35% | 7.7%, 6,102 of 78,910 cells, fill, decap and tap cells not counted (final-1: 6.5%) | eco-10, scripts/slvt_share.tcl |
-| logic cells | about 50,000 planned, 100,000 locked ceiling | 72,464 at synthesis | synth-4 |
-| scan chains shifted | 16 | 16 of 16 on the released netlist, in Icarus Verilog | tests/scan, make signoff |
-| hand-off views | load in a fresh timer | 7 of 7 load checks pass | views-2 |
-| CI time | about 20 minutes | 22 min 4 s from a clean clone of 30ab5d8; 18 min 32 s with the CI placement's routability passes left out, on a machine with other work | ci-4, ci-5 |
+| core aspect, height over width | 1.0 to 1.3 | 1.148 (die 1.146) | final-6, scripts/slvt_share.tcl |
+| utilization | 52% at the start | 53% placed, 56% at global route | final-6 |
+| codeword_line_cycles and ingress_burst_cycles | at most 228 and 64 | 228 and 64 | signoff-10 |
+| RTL coverage, lines and branches | 90% | 99.3% and 98.4% | signoff-10 |
+| mutants caught, all and control | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | signoff-10 |
+| SLVT share of cells | at most 35% | 7.1%, 4,931 of 69,019 cells, fill, decap and tap cells not counted (7.8% of cell area; release v1.1: 7.7%) | final-6, scripts/slvt_share.tcl |
+| logic cells | about 50,000 planned, 100,000 locked ceiling | 61,425 at the flow's synthesis, 61,401 at sign-off's (release v1.1: 72,464 and 72,440) | final-6, signoff-10 |
+| cell area | none | 10,199.8 um2 (release v1.1: 11,039.6 um2) | signoff-10 |
+| scan chains shifted | 16 | 16 of 16 on the released netlist, in Icarus Verilog | tests/scan, make signoff of final-6 |
+| hand-off views | load in a fresh timer | 7 of 7 load checks pass | make signoff of final-6 |
+| CI time | about 20 minutes | 17 min 30 s (1,050 s) for .ci/run on a95f125, as the CI service timed it, with its machine's load not known | CI service |
 
 Clock figures rest on the SRAMs' typical-only timing views, so they are estimates. The trunk
 report is the project's own script (scripts/trunk_report.tcl), run with `make trunk-report`, and
@@ -79,47 +89,30 @@ branch, so a release is identified by this table and not by its tag.
 |---|---|---|---|---|
 | v1.0 | 310e6ec names it, but no one commit was read by every stage, since final-2 was started again in the same build after each fix of the tree and ECO stages | final-2, ECO stage eco-9 | not signed off; signoff-2 left slack (shift hold -4.3 ps) and crossings failing and was cut short before its verdict | not recorded; the power check passed |
 | v1.1 | 7b36b47 (named as released at 9ac7a42) | final-3, ECO stage eco-10 | SIGNOFF PASS in signoff-3, signoff-4 and signoff-5 (`--release`) | 160.6 mW, 129.7 mW of it in the SRAM macros and 30.9 mW in the logic |
-| v1.2 | a821c47 for the tree stage on, with the ECO stage of bea2d1d and the gate ECO of 3986ba2 (run final-4) | final-4, ECO stage eco-11, gate ECO gate-eco-1 | not signed off: SIGNOFF FAIL in signoff-6 (ECO layout) and signoff-7 (gate ECO layout) on clock pin slew, hold at FF and one slew pin at SS | 153.45 mW in signoff-7, 23.73 mW of it in the logic (goal met) |
+| v1.2 | 0e9a2bb (the flow ran at 1c09ce8, whose flow inputs are the same) | final-6, ECO stage eco-12, gate ECO gate-eco-2 | SIGNOFF PASS in signoff-10, signoff-11 and signoff-12 (`--release`) | 154.18 mW, 129.72 mW of it in the SRAM macros and 24.46 mW in the logic |
 
-Release v1.1 and commit 7b36b47 remain the released design until release v1.2 is signed off. To
-build it again, check out 7b36b47 (or 9ac7a42, which adds only documents and run records to it) in
-a clean clone with build/ empty, and run `make signoff`. Its lock check compares the project's
-limits with the locked limits of today, which have gained the logic power goal since, so that
-check cannot pass on that commit. This rebuild was not run.
+Release v1.2's first run, final-4 (a821c47 to 3986ba2), was not signed off: its local clock gates
+missed the clock pin slew limit (103.5 ps at TT after the ECO stage, 82.2 ps after a gate ECO on
+the routed layout), and the gate ECO's second routing cost hold at FF (-7.8 ps) and one slew pin at
+SS (runs/closure-3.rst). final-5 sized the gates in the tree stage to 60 ps at SS on the
+placement's estimate and was stopped there, since that target stood for about 57 ps once routed
+(runs/closure-4.rst). final-6 sized and split them to 40 ps at SS in the tree stage (runs/closure-5.rst).
 
-Work on main toward release v1.2 recovers power. The locked limits now hold the logic power on
-the workload run, the total less the SRAM macros, to at most 25.0 mW, and signoff/pending lists
-release v1.1's 30.9 mW against it. The power report of release v1.1 (runs/power-1.rst) puts 25.1
-of the 30.9 mW in register clock pins and the clock tree, and 4.7 mW of it in header store entries
-and line FIFO storage that load in under 2% of cycles. Release v1.2 therefore gives each header
-store entry and each half of a line FIFO slot a local clock gate (176 gates, design review DR-25
-to DR-37), which also removes their hold multiplexers: synthesis gives 61,425 cells against
-72,464. Its release run final-4 (runs/closure-3.rst) was built by `make signoff` in a clean clone;
-every stage from the tree on read the files of a821c47, the ECO stage those of bea2d1d and the gate
-ECO those of 3986ba2 (the earlier stages' inputs have the same content in all three). Its figures:
+To build release v1.2 again, check out 0e9a2bb in a clean clone with build/ empty and run `make
+signoff`. To build release v1.1, check out 7b36b47 (or 9ac7a42, which adds only documents and run
+records to it) the same way; its lock check compares the project's limits with the locked limits
+of today, which have gained the logic power goal since, so that check cannot pass on that commit.
+Neither rebuild was run beyond what is described above.
 
-| stage | figure | run |
-|---|---|---|
-| synthesis | 61,425 cells, 13,339 um2, 184 clock gates | final-4 |
-| placement | 53% utilization (release v1.1: 57%) | final-4 |
-| tree and repair | +45.1 ps at the repair's 45 ps margin, 3,701 hold buffers | final-4 |
-| global route | no overflow, repair met +45.2 ps, 190 hold buffers, 55% utilization | final-4 |
-| detailed route | no marker after six passes, 52 min | drt-5 |
-| trunk report on the filled and extracted layout | 342.5 ps insertion, 61.7 ps skew, 5.3 ps gate input spread, 22.3 ps between the shift-mode means | trunk-4 |
-| ECO stage | hold -5.1 to +5.0 ps, 42 cells; the whole layout routed again after DRT-1231, no marker; setup +30.7 ps; trunk report 341.0 ps, 59.7 ps, 5.2 ps and 6.3 ps, each within its limit | eco-11 |
-| sign-off on the ECO layout | SIGNOFF FAIL: clock pin slew 103.5 ps at TT, 677 of 12,413 pins over 60 ps, at the local gates | signoff-6 |
-| gate ECO | 153 local gates sized up and 10 split; the whole layout routed again after DRT-1231 | gate-eco-1 |
-| sign-off on the gate ECO layout | SIGNOFF FAIL with 26 checks passed: clock pin slew 82.2 ps, 154 pins over; hold -7.8 ps at FF on a scan hop; one pin 0.3241 ns over 0.32 ns at SS. Logic power 23.73 mW against the 25.0 mW goal (met), 153.45 mW in all; setup +32.4 ps; 61,401 cells at sign-off's synthesis; cell area 10,072.7 um2 (release v1.1: 11,039.6) | signoff-7 |
-
-Release v1.2's next run, final-5, sizes and splits the local gates in the tree stage on the
-placement's estimate, so that they are routed once and the tree stage's hold repair sees them
-(commits 2f25c5b and be73729, runs/closure-4.rst). final-5 has run synthesis, floorplan and
-placement; its tree stage sized 165 local gates up and split 6 in a first round and sized 3 in a second, to a worst 60.0 ps at SS on the
-placement's estimate, and the run was stopped there. Read against final-4's routed 103.5 ps at TT,
-that target stands for about 57 ps at TT once routed, so it needs to come down to about 40 ps at SS
-before the run is taken further (runs/closure-4.rst).
-
-Until release v1.2 is signed off, the other figures in this README are those of release v1.1.
+Release v1.2 recovers power. The locked limits hold the logic power on the workload run, the
+total less the SRAM macros, to at most 25.0 mW. The power report of release v1.1
+(runs/power-1.rst) put 25.1 of its 30.9 mW in register clock pins and the clock tree, and 4.7 mW
+of it in header store entries and line FIFO storage that load in under 2% of cycles. Release v1.2
+therefore gives each header store entry and each half of a line FIFO slot a local clock gate (176
+in the RTL, design review DR-25 to DR-37), which also removes their hold multiplexers. The tree
+stage sizes and splits those gates to 288 for the clock pin slew limit. Against release v1.1, the
+register clock pins draw 4.27 mW less, the leaf and branch buffers 2.40 mW less, the
+combinational logic 0.18 mW less, and the local gates 0.55 mW more (runs/power-2.rst).
 
 ## Status
 
@@ -146,28 +139,35 @@ Closed:
   every register that the tree builder hung on a branch net.
 - The ECO stage on the routed database, which sizes first, legalises only changed cells and
   routes only their nets again, and names nets so that the netlist is well formed.
+- Release v1.2 (final-6): the local clock gates of the header stores and line FIFO storage, sized
+  and split in the tree stage to 40 ps at SS on the placement's estimate (flow/post_cts.tcl,
+  flow/local_gates.tcl), and checked at 50 ps at TT on the routed layout by the gate ECO. The
+  logic power goal is met (24.46 mW against 25.0 mW) with every other target within its limit.
+- The power reports of release v1.1 and v1.2 by group (runs/power-1.rst, runs/power-2.rst), and
+  the block's power for the chip's budget in the integration notes.
 - The hand-off views, built by `make signoff`, and the integration notes.
 
 Open:
-- Release v1.2 is not signed off. On final-4's gate ECO layout sign-off fails on clock pin slew
-  at TT (82.2 ps, 154 of 12,413 pins over 60 ps), hold at FF in both modes (-7.8 ps on a line FIFO
-  scan hop) and one slew pin at SS (0.3241 ns against 0.32 ns); signoff/pending lists the three
-  with these figures. Two attempts at the clock pin slew are measured (none, then the gate ECO on
-  the routed layout); the third, sizing in the tree stage (final-5), is started and not measured
-  (runs/closure-4.rst). The logic power goal is met on that layout (23.73 mW).
-- signoff/pending also holds the block's size (61,425 cells at synthesis of release v1.2, against
-  the 50,000 of the plan, which the specification corrects).
-- The router stops with DRT-1231 (no access point) at one header store scan enable pin after the
-  ECO stage's changes, and the retry then routes the whole layout again; the cause is not found.
-- The power by group of final-4 from sign-off's instance table was not made; runs/closure-3.rst
-  gives the split on estimated parasitics at the tree stage.
+- signoff/pending holds the block's size (61,425 cells at synthesis of release v1.2, against the
+  50,000 of the plan, which the specification corrects).
+- The margins of release v1.2 are thin in two places: the logic power goal is met by 0.54 mW, and
+  hold at FF by 5.3 ps, at a queue SRAM write data pin whose timing view is typical only.
+- The router stops with DRT-1231 (no access point) after the ECO stage's changes, on a pin that no
+  change came near (final-4: a header store scan enable pin; final-6: a pass-through scan enable
+  pin), and the retry then routes the whole layout again. The cause is not found
+  (runs/closure-5.rst). On final-6 that retry stalled at 98 markers, and the ECO stage wrote its
+  layout with them without reading them; the gate ECO's router cleared them, and sign-off's
+  routing and DRC checks pass on the released layout. The ECO stages now read the router's marker
+  report and run the router again until none is left, or stop (flow/route_markers.tcl,
+  tests/route_markers). That change came after release v1.2 and has not run in a full flow.
 - Two mutants survive the current draw (92 and 104), each a change that the explanations of
   runs/verify-4.rst cover (doc/verification.rst).
 - The Liberty models read input checks 22 to 45 ps better at SS than sign-off does, because they
-  carry no on-chip variation inside the block (views-compare-2, doc/integration.rst).
-- CI took 22 min 4 s from a clean clone of 30ab5d8 (ci-4) and 18 min 32 s with the CI variant's
-  placement cut to what its checks read (ci-5, on 30ab5d8 with that change, on a machine with
-  other work), against an aim of 20 minutes (runs/ci-4.rst). CI of the local gate RTL was not timed.
+  carry no on-chip variation inside the block (views-compare-2 on final-3, doc/integration.rst).
+  The view comparison, the clock arrivals and the chain lengths in the integration notes were not
+  made again for final-6.
+- CI has not been timed from a clean clone on an idle machine since the local gate RTL; the CI
+  service ran .ci/run on a95f125 in 1,050 s, under the 20-minute aim.
 
 This block is a single level, so flat timing across a hierarchy does not apply.
 
