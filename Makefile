@@ -89,7 +89,7 @@ gds: final
 # timing repair on the routed database, written as a variant of its own
 ECO_RESULTS = $(WORK_HOME)/results/asap7/reghin_tcf/eco
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS))
-ECO_INPUTS = flow/eco.tcl flow/final.mk $(RESULTS)/6_final.odb
+ECO_INPUTS = flow/eco.tcl flow/route_markers.tcl flow/final.mk $(RESULTS)/6_final.odb
 eco: final
 	@mkdir -p $(ECO_RESULTS)
 	@sum=$$(cat $(ECO_INPUTS) | sha256sum | cut -c1-64); stamp=$(ECO_RESULTS)/6_1_fill.odb.inputs; \
@@ -105,7 +105,7 @@ eco: final
 # plans at TT, flow/gate_eco.tcl changes and routes)
 GATE_ECO_RESULTS = $(WORK_HOME)/results/asap7/reghin_tcf/gate_eco
 ORFS_GATE_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=gate_eco,$(ORFS))
-GATE_ECO_INPUTS = flow/gate_eco_plan.tcl flow/gate_eco.tcl flow/local_gates.tcl flow/eco_names.tcl $(ECO_RESULTS)/6_final.odb
+GATE_ECO_INPUTS = flow/gate_eco_plan.tcl flow/gate_eco.tcl flow/route_markers.tcl flow/local_gates.tcl flow/eco_names.tcl $(ECO_RESULTS)/6_final.odb
 gate-eco: eco
 	@mkdir -p $(GATE_ECO_RESULTS)
 	@sum=$$(cat $(GATE_ECO_INPUTS) | sha256sum | cut -c1-64); stamp=$(GATE_ECO_RESULTS)/6_1_fill.odb.inputs; \
@@ -162,6 +162,7 @@ signoff: gate-eco views
 	$(MAKE) --no-print-directory trunk-report
 	bash tests/scan/run.sh $(RELEASE_RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt
 	bash tests/unit/run.sh
+	bash tests/route_markers/run.sh
 	bash tests/four_state/run.sh
 	signoff run signoff/reghin_tcf.toml
 

@@ -196,6 +196,8 @@ if {[llength $changed] > 0} {
     }
     global_route -end_incremental
   }
+  source $::env(FLOW_DIR)/route_markers.tcl
+  route_until_clean eco $::env(REPORTS_DIR)/eco_route_drc.rpt
 }
 filler_placement $::env(FILL_CELLS)
 

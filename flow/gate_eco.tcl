@@ -138,6 +138,8 @@ for {set attempt 1} {1} {incr attempt} {
   }
   global_route -end_incremental
 }
+source $::env(FLOW_DIR)/route_markers.tcl
+route_until_clean {gate eco} $::env(REPORTS_DIR)/gate_eco_route_drc.rpt
 filler_placement $::env(FILL_CELLS)
 
 global_connect

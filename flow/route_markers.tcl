@@ -1,0 +1,49 @@
+# markers that the detailed router left, read from its report (detailed_route -output_drc): their
+# count and the signal nets named in them. A report that is missing or holds a line of another
+# form stops the caller, so an unread report never counts as clean.
+proc route_markers {report} {
+  if {![file readable $report]} {
+    error "route markers: no report $report"
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set count 0
+  set nets [dict create]
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    } elseif {[regexp {^violation type: \S} $line]} {
+      incr count
+    } elseif {[regexp {^srcs:(.*)$} $line -> sources]} {
+      # split, not list parsing, so that the escaped brackets of the names stay as they are
+      foreach source [split [string trim $sources] " "] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          dict set nets $name 1
+        }
+      }
+    } elseif {![regexp {^bbox = \(} $line]} {
+      error "route markers: unparsed line in $report: $line"
+    }
+  }
+  return [list $count [dict keys $nets]]
+}
+
+# the router run again on its own routed result until no marker is left, at most twice more.
+# A route that started over from the guides after DRT-1231 can settle with markers in a crowded
+# corner (final-6's ECO stage: 98 from its sixth to its 30th pass); the gate ECO's router, started
+# on that result, cleared them in five passes. Markers left after that stop the stage.
+proc route_until_clean {tag report} {
+  for {set pass 1} {1} {incr pass} {
+    lassign [route_markers $report] count nets
+    puts "$tag: $count route markers after routing run $pass, on [llength $nets] signal nets"
+    if {$count == 0} {
+      return
+    }
+    if {$pass == 3} {
+      error "$tag: $count route markers left after three routing runs"
+    }
+    detailed_route -output_drc $report -droute_end_iter 30 -verbose 1
+  }
+}
