@@ -148,3 +148,32 @@ The regional gates' open duty in the workload run: builder regions 0.927, 0.859,
 For the chip's budget, at the specification's macro figures the block draws 24.46 + 34.40 =
 58.86 mW (release v1.1: 65.3 mW). Sign-off's 154.18 mW counts the kit models' SRAM power as well
 (95.32 mW), and the drop analysis carries it, so the drop figures are conservative by that much.
+
+Cells and area, before and after
+--------------------------------
+
+.. list-table:: Release v1.1 (final-3, signoff-3) and v1.2 (final-6, signoff-10)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - v1.1
+     - v1.2
+   * - Cells at the flow's synthesis
+     - 72,464
+     - 61,425
+   * - Cells at sign-off's synthesis (``synth_cells``)
+     - 72,440
+     - 61,401
+   * - Cell area at sign-off (``cell_area_um2``)
+     - 11,039.6 um2
+     - 10,199.8 um2
+   * - Design area and utilization after routing
+     - 16,414 um2, 59%
+     - 15,574 um2, 56%
+   * - Hold buffers
+     - 4,153
+     - 4,141
+   * - Wire length at sign-off
+     - 543,383 um
+     - 524,764 um
