@@ -71,3 +71,4 @@ signoff-10,b15109c,signoff run --record on gate-eco-2 at ce6aec4,61401,156.0 x 1
 power-2,b15109c,power by group of signoff-9,,,,,,,,,,logic 24.460 mW: clock network 9.973 (local gates 0.549 and leaf buffers 6.364); register clock pins 9.005; combinational 1.562; hold buffers 1.121; other buffers 2.145 (runs/power-2.rst)
 signoff-11,b15109c,sign-off step of make signoff on gate-eco-2 at 0e9a2bb,61401,156.0 x 179.0,,+31.1,,+5.3,,,10200,SIGNOFF PASS with 29 passed (record among them); no flow stage ran again; make signoff exited 0 after 20 min 31 s
 signoff-12,b15109c,signoff run --release on gate-eco-2 at 0e9a2bb,61401,156.0 x 179.0,,+31.1,,+5.3,,,10200,SIGNOFF PASS with 29 passed under the release bars in 20 min 41 s at -j 6 beside signoff-11
+ci-7,b15109c,CI from a clean clone of 30cda86 through global placement,,156.0 x 179.0,,,,,,,,bash .ci/run under env -i with only PATH and an empty HOME on an idle machine of 15 cores: 6 passed and 0 failed in 509 s (function 151 s; placement 421 s; checks 48 s; early 88 s) (runs/ci-7.rst)

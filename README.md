@@ -74,7 +74,7 @@ power by group against release v1.1, and runs/signoff.csv holds the figures of i
 | cell area | none | 10,199.8 um2 (release v1.1: 11,039.6 um2) | signoff-10 |
 | scan chains shifted | 16 | 16 of 16 on the released netlist, in Icarus Verilog | tests/scan, make signoff of final-6 |
 | hand-off views | load in a fresh timer | 7 of 7 load checks pass | make signoff of final-6 |
-| CI time | about 20 minutes | 17 min 30 s (1,050 s) for .ci/run on a95f125, as the CI service timed it, with its machine's load not known | CI service |
+| CI time | about 20 minutes | 8 min 29 s from a clean clone of 30cda86 on an idle machine of 15 cores, 6 parts passed (release v1.1's CI: 22 min 4 s, ci-4, on a slower machine with other work) | ci-7 |
 
 Clock figures rest on the SRAMs' typical-only timing views, so they are estimates. The trunk
 report is the project's own script (scripts/trunk_report.tcl), run with `make trunk-report`, and
@@ -166,8 +166,9 @@ Open:
   carry no on-chip variation inside the block (views-compare-2 on final-3, doc/integration.rst).
   The view comparison, the clock arrivals and the chain lengths in the integration notes were not
   made again for final-6.
-- CI has not been timed from a clean clone on an idle machine since the local gate RTL; the CI
-  service ran .ci/run on a95f125 in 1,050 s, under the 20-minute aim.
+- CI took 8 min 29 s on an idle machine (ci-7), but that machine is several times faster than
+  the one of ci-4 and ci-5; on a machine like that one CI would take about 18 to 22 minutes, around
+  the 20-minute aim (runs/ci-7.rst).
 
 This block is a single level, so flat timing across a hierarchy does not apply.
 
@@ -175,7 +176,7 @@ This block is a single level, so flat timing across a hierarchy does not apply.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the line FIFO unit bench, the four-state reset check, the flow through global placement with its checks, and the early sign-off run on that database |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the line FIFO unit bench, the route marker reader test, the four-state reset check, the flow through global placement with its checks, and the early sign-off run on that database |
 | `make` | the flow through detailed placement and the placed timing report |
 | `make cts`, `make route`, `make final`, `make gds` | the stages after placement |
 | `make eco` | timing, slew and route repair on the routed database, written as the flow variant eco |
@@ -183,7 +184,7 @@ This block is a single level, so flat timing across a hierarchy does not apply.
 | `make power-report SIGNOFF_DIR=<sign-off folder>` | the power of a sign-off run grouped by clock network, registers, logic by unit and port, buffers and SRAMs (scripts/power_groups.py) |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the stand-alone SDC of both modes under build/views/, with their load checks |
 | `make views-compare VIEW_SIGNOFF=<sign-off folder>` | the Liberty models timed as a chip would time them, beside sign-off's slacks of the same ports |
-| `make signoff` | every stage from a clean checkout, the views, the trunk report, the scan shift, unit and four-state checks, and `signoff run signoff/reghin_tcf.toml` |
+| `make signoff` | every stage from a clean checkout, the views, the trunk report, the scan shift, the line FIFO unit bench, the route marker reader test and the four-state check, and `signoff run signoff/reghin_tcf.toml` |
 
 Required tools: `signoff`, the project's sign-off command; OpenROAD-flow-scripts with its ASAP7
 platform; Yosys with read_slang; OpenROAD; Verilator; Icarus Verilog; KLayout; Python 3. `build/`
@@ -198,7 +199,7 @@ holds every result and may be a link to a cache folder.
 | sim/ | simulation models of the two SRAM macros and of the kit cells in the clock wrappers |
 | tb/ | self-checking top-level testbench |
 | model/ | reference model of one port and the generator of the directed cases |
-| tests/ | directed cases, line FIFO unit bench, four-state reset check, scan shift simulation |
+| tests/ | directed cases, line FIFO unit bench, four-state reset check, scan shift simulation, route marker reader test |
 | constraints/ | SDC of the modes func and shift, by clock and interface |
 | flow/ | ORFS settings by stage, and the floorplan, pin, macro, grid, scan, trunk and repair scripts |
 | scripts/ | the project's own checks and reports |
