@@ -30,11 +30,13 @@ proc route_markers {report} {
   return [list $count [dict keys $nets]]
 }
 
-# the router run again on its own routed result until no marker is left, at most twice more.
+# the nets named in the router's markers lose their wires and are routed again, at most twice.
 # A route that started over from the guides after DRT-1231 can settle with markers in a crowded
-# corner (final-6's ECO stage: 98 from its sixth to its 30th pass); the gate ECO's router, started
-# on that result, cleared them in five passes. Markers left after that stop the stage.
+# corner (final-6's ECO stage: 98 from its sixth to its 30th pass, on 56 nets), and the router run
+# again on that result as it stood kept all 98 through its first pass. Markers left after the
+# second rip-up stop the stage.
 proc route_until_clean {tag report} {
+  set block [ord::get_db_block]
   for {set pass 1} {1} {incr pass} {
     lassign [route_markers $report] count nets
     puts "$tag: $count route markers after routing run $pass, on [llength $nets] signal nets"
@@ -44,6 +46,20 @@ proc route_until_clean {tag report} {
     if {$pass == 3} {
       error "$tag: $count route markers left after three routing runs"
     }
+    global_route -start_incremental
+    set ripped 0
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "$tag: no net $name for a marker of the router's report"
+      }
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr ripped
+      }
+    }
+    global_route -end_incremental
+    puts "$tag: $ripped nets of the markers lose their wires"
     detailed_route -output_drc $report -droute_end_iter 30 -verbose 1
   }
 }
