@@ -165,7 +165,9 @@ if {[llength $changed] > 0} {
   # a pin that loses its access point stops the router (DRT-1231), on nets that were not touched
   # too: that pin's net loses its wires as well and the route is run again. The error that the
   # router returns holds only the message's number, so the pin is read from its log, which is
-  # copied into a string while the router runs
+  # copied into a string while the router runs. The stopped router leaves no wires, so the next
+  # attempt routes every net: its guides come from a global route of the whole layout with the
+  # stage's new cells in place, not from an incremental one (final-6: 98 markers left that way)
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 30 -verbose 1} message]
@@ -177,7 +179,6 @@ if {[llength $changed] > 0} {
     if {$attempt == 3 || $pins eq ""} {
       error $message
     }
-    global_route -start_incremental
     foreach {line pin_name} $pins {
       set split [string last / $pin_name]
       set inst_name [string range $pin_name 0 [expr {$split - 1}]]
@@ -194,7 +195,7 @@ if {[llength $changed] > 0} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    global_route -end_incremental
+    global_route
   }
   source $::env(FLOW_DIR)/route_markers.tcl
   route_until_clean eco $::env(REPORTS_DIR)/eco_route_drc.rpt

@@ -30,11 +30,14 @@ proc route_markers {report} {
   return [list $count [dict keys $nets]]
 }
 
-# the nets named in the router's markers lose their wires and are routed again, at most twice.
-# A route that started over from the guides after DRT-1231 can settle with markers in a crowded
-# corner (final-6's ECO stage: 98 from its sixth to its 30th pass, on 56 nets), and the router run
-# again on that result as it stood kept all 98 through its first pass. Markers left after the
-# second rip-up stop the stage.
+# the nets named in the router's markers lose their wires and are routed again, at most twice,
+# on guides of a global route of the whole layout as it now stands. A route that started over
+# after DRT-1231 can settle with markers in a crowded corner (final-6's ECO stage: 98 from its
+# sixth to its 30th pass, on 56 nets, among the stage's new hold buffers). Run again as it stood,
+# the router kept all 98 through its first pass; with the 55 nets' wires taken away and their
+# guides from an incremental global route, it came back to the same 98. The gate ECO's router,
+# whose session had routed the whole layout globally with those buffers in place, cleared them.
+# Markers left after the second rip-up stop the stage.
 proc route_until_clean {tag report} {
   set block [ord::get_db_block]
   for {set pass 1} {1} {incr pass} {
@@ -46,7 +49,6 @@ proc route_until_clean {tag report} {
     if {$pass == 3} {
       error "$tag: $count route markers left after three routing runs"
     }
-    global_route -start_incremental
     set ripped 0
     foreach name $nets {
       set net [$block findNet $name]
@@ -58,8 +60,8 @@ proc route_until_clean {tag report} {
         incr ripped
       }
     }
-    global_route -end_incremental
-    puts "$tag: $ripped nets of the markers lose their wires"
+    global_route
+    puts "$tag: $ripped nets of the markers lose their wires, guides from a whole global route"
     detailed_route -output_drc $report -droute_end_iter 30 -verbose 1
   }
 }
