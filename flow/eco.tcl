@@ -165,9 +165,7 @@ if {[llength $changed] > 0} {
   # a pin that loses its access point stops the router (DRT-1231), on nets that were not touched
   # too: that pin's net loses its wires as well and the route is run again. The error that the
   # router returns holds only the message's number, so the pin is read from its log, which is
-  # copied into a string while the router runs. The stopped router leaves no wires, so the next
-  # attempt routes every net: its guides come from a global route of the whole layout with the
-  # stage's new cells in place, not from an incremental one (final-6: 98 markers left that way)
+  # copied into a string while the router runs
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 30 -verbose 1} message]
@@ -179,6 +177,7 @@ if {[llength $changed] > 0} {
     if {$attempt == 3 || $pins eq ""} {
       error $message
     }
+    global_route -start_incremental
     foreach {line pin_name} $pins {
       set split [string last / $pin_name]
       set inst_name [string range $pin_name 0 [expr {$split - 1}]]
@@ -195,11 +194,23 @@ if {[llength $changed] > 0} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    global_route
+    global_route -end_incremental
   }
+  # the markers that the router leaves are counted for the gate ECO, which routes this layout
+  # again in a session of its own and stops on any marker left after it (flow/route_markers.tcl).
+  # Rerouting them in this session did not help on final-6: the router came back to the same 98
+  # markers after a rip-up of their 55 nets on incremental guides, and its retry after DRT-1231
+  # ended with the same 98 on guides of a whole global route, while the gate ECO's router cleared
+  # them
   source $::env(FLOW_DIR)/route_markers.tcl
-  route_until_clean eco $::env(REPORTS_DIR)/eco_route_drc.rpt
+  lassign [route_markers $::env(REPORTS_DIR)/eco_route_drc.rpt] markers marker_nets
+  puts "eco: $markers route markers left, on [llength $marker_nets] signal nets"
+} else {
+  set markers 0
 }
+set marker_file [open $::env(RESULTS_DIR)/eco_route_markers.txt w]
+puts $marker_file $markers
+close $marker_file
 filler_placement $::env(FILL_CELLS)
 
 global_connect

@@ -44,6 +44,13 @@ set plan_file [open $::env(RESULTS_DIR)/gate_eco_plan.tcl]
 set changes [llength [regexp -all -inline -line {^(resize_gate|split_gate) } [read $plan_file]]]
 close $plan_file
 if {$changes == 0} {
+  # that layout must then be free of route markers, since nothing routes it again
+  set marker_file [open $::env(ECO_BASE_DIR)/eco_route_markers.txt]
+  set eco_markers [string trim [read $marker_file]]
+  close $marker_file
+  if {![string is integer -strict $eco_markers] || $eco_markers != 0} {
+    error "gate eco: no local gate to change, and the ECO stage left route markers: $eco_markers"
+  }
   puts "gate eco: no local gate to change; the ECO stage's layout is written unchanged"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -30,14 +30,10 @@ proc route_markers {report} {
   return [list $count [dict keys $nets]]
 }
 
-# the nets named in the router's markers lose their wires and are routed again, at most twice,
-# on guides of a global route of the whole layout as it now stands. A route that started over
-# after DRT-1231 can settle with markers in a crowded corner (final-6's ECO stage: 98 from its
-# sixth to its 30th pass, on 56 nets, among the stage's new hold buffers). Run again as it stood,
-# the router kept all 98 through its first pass; with the 55 nets' wires taken away and their
-# guides from an incremental global route, it came back to the same 98. The gate ECO's router,
-# whose session had routed the whole layout globally with those buffers in place, cleared them.
-# Markers left after the second rip-up stop the stage.
+# the gate ECO's route, the last of the layout: where the router leaves markers, the nets named
+# in them lose their wires and are routed again on guides of a whole global route, at most twice,
+# and markers left after that stop the stage. On final-6 the gate ECO's router ended with none, so
+# the rip-up has not run there. In the ECO stage's own session it did not help (flow/eco.tcl).
 proc route_until_clean {tag report} {
   set block [ord::get_db_block]
   for {set pass 1} {1} {incr pass} {
