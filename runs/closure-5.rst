@@ -154,5 +154,32 @@ Status
 
 Release v1.2 is signed off. What stays open is listed in the README: the block's size against the
 plan, the cause of DRT-1231, and two thin margins (logic power by 0.54 mW, hold at FF by 5.3 ps).
-The marker check of the ECO stages (flow/route_markers.tcl) was written after this run, from its
-ECO stage's 98 markers, and has not run in a full flow.
+The marker handling of the ECO stages (flow/route_markers.tcl) was written after this run, from
+its ECO stage's 98 markers; the next section gives what was tried.
+
+After the release: the ECO stage's markers
+------------------------------------------
+
+To keep the ECO stage from writing a layout with markers unread, three changes were tried on a
+copy of final-6's build, each by ``make signoff`` or ``make gate-eco`` in the build clone after
+pulling the commit, so that the ECO stage ran again on final-6's routed database with everything
+before it unchanged. The ECO stage repeated final-6's run exactly up to its router each time (the
+same 49 cells, 97 nets and DRT-1231 pin).
+
+- eco-13, commit 30cda86: the router run again on its own result as it stood. It kept all 98
+  markers through the first pass of its second run, and the run was stopped there.
+- eco-14, commit b898000: the 55 signal nets named in the markers lost their wires and were routed
+  again on incremental guides. The router came back to the same 98 (267, 100, 98, then 98 to the
+  30th pass), and the run was stopped before the third routing run, which would have stopped the
+  stage.
+- eco-15, commit 67d3304: the retry after DRT-1231 on guides of a global route of the whole
+  layout instead of incremental ones. It ended with the same 98 (247, 116, 110, then 98), and the
+  run was stopped during the rip-up that followed.
+
+None of the three cleared the markers in the ECO stage's own session, while the gate ECO's router,
+in a session of its own on the same layout with three changed cells, cleared them in five passes.
+Commit 2911ef6 therefore puts the ECO stage's routing back as release v1.2 ran it, makes it count
+the markers it leaves (``eco_route_markers.txt`` beside its layout, and a line in its log), keeps
+the rip-up in the gate ECO, whose route is the layout's last, and makes the gate ECO stop where it
+has no gate to change but the ECO stage left markers. The cause of the 98 markers in the ECO
+stage's session is not found.

@@ -72,3 +72,6 @@ power-2,b15109c,power by group of signoff-9,,,,,,,,,,logic 24.460 mW: clock netw
 signoff-11,b15109c,sign-off step of make signoff on gate-eco-2 at 0e9a2bb,61401,156.0 x 179.0,,+31.1,,+5.3,,,10200,SIGNOFF PASS with 29 passed (record among them); no flow stage ran again; make signoff exited 0 after 20 min 31 s
 signoff-12,b15109c,signoff run --release on gate-eco-2 at 0e9a2bb,61401,156.0 x 179.0,,+31.1,,+5.3,,,10200,SIGNOFF PASS with 29 passed under the release bars in 20 min 41 s at -j 6 beside signoff-11
 ci-7,b15109c,CI from a clean clone of 30cda86 through global placement,,156.0 x 179.0,,,,,,,,bash .ci/run under env -i with only PATH and an empty HOME on an idle machine of 15 cores: 6 passed and 0 failed in 509 s (function 151 s; placement 421 s; checks 48 s; early 88 s) (runs/ci-7.rst)
+eco-13,b15109c,ECO on final-6 at 30cda86 (copy of the build),,156.0 x 179.0,,+30.3,,+5.0,0,98,,router run again on its own result: 98 markers kept through the first pass of the second run; stopped
+eco-14,b15109c,ECO on final-6 at b898000 (copy of the build),,156.0 x 179.0,,+30.3,,+5.0,0,98,,55 marker nets lost their wires and were routed again on incremental guides: 267 100 then 98 to the 30th pass; stopped before the third run
+eco-15,b15109c,ECO on final-6 at 67d3304 (copy of the build),,156.0 x 179.0,,+30.3,,+5.0,0,98,,retry after DRT-1231 on guides of a whole global route: 247 116 110 then 98; stopped during the rip-up

@@ -154,12 +154,15 @@ Open:
   hold at FF by 5.3 ps, at a queue SRAM write data pin whose timing view is typical only.
 - The router stops with DRT-1231 (no access point) after the ECO stage's changes, on a pin that no
   change came near (final-4: a header store scan enable pin; final-6: a pass-through scan enable
-  pin), and the retry then routes the whole layout again. The cause is not found
-  (runs/closure-5.rst). On final-6 that retry stalled at 98 markers, and the ECO stage wrote its
-  layout with them without reading them; the gate ECO's router cleared them, and sign-off's
-  routing and DRC checks pass on the released layout. The ECO stages now read the router's marker
-  report and run the router again until none is left, or stop (flow/route_markers.tcl,
-  tests/route_markers). That change came after release v1.2 and has not run in a full flow.
+  pin), and the retry then routes the whole layout again. On final-6 that retry stalled at 98
+  markers, and the ECO stage wrote its layout with them; the gate ECO's router, in a session of
+  its own, cleared them, and sign-off's routing and DRC checks pass on the released layout.
+  Rerouting the 98 in the ECO stage's own session did not clear them, on incremental or on whole
+  global-route guides (eco-13 to eco-15). Since release v1.2 the ECO stage counts the markers it
+  leaves, the gate ECO stops on markers left after its own route (flow/route_markers.tcl,
+  tests/route_markers), and it stops where it has no gate to change but the ECO stage left
+  markers. The cause of DRT-1231 and of the 98 markers is not found (runs/closure-5.rst).
+  These changes (2911ef6) have not yet run through a full ECO stage and gate ECO.
 - Two mutants survive the current draw (92 and 104), each a change that the explanations of
   runs/verify-4.rst cover (doc/verification.rst).
 - The Liberty models read input checks 22 to 45 ps better at SS than sign-off does, because they
