@@ -183,3 +183,9 @@ the markers it leaves (``eco_route_markers.txt`` beside its layout, and a line i
 the rip-up in the gate ECO, whose route is the layout's last, and makes the gate ECO stop where it
 has no gate to change but the ECO stage left markers. The cause of the 98 markers in the ECO
 stage's session is not found.
+
+eco-16, commit 2911ef6 (``make gate-eco`` on the copy): the ECO stage repeated final-6's run, wrote
+``98`` to ``eco_route_markers.txt`` and logged ``eco: 98 route markers left, on 56 signal nets``.
+The gate ECO planned the same split at 50.6 ps, changed the same 3 cells and 8 nets, and its router
+ended with no marker (63, 43, 40, 2, 0); ``gate eco: 0 route markers after routing run 1``. The
+views and sign-off were not run again on that layout.

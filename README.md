@@ -162,7 +162,9 @@ Open:
   leaves, the gate ECO stops on markers left after its own route (flow/route_markers.tcl,
   tests/route_markers), and it stops where it has no gate to change but the ECO stage left
   markers. The cause of DRT-1231 and of the 98 markers is not found (runs/closure-5.rst).
-  These changes (2911ef6) have not yet run through a full ECO stage and gate ECO.
+  These changes ran through the ECO stage and gate ECO on a copy of final-6's build (eco-16):
+  the ECO stage counted its 98 markers, and the gate ECO ended with none (63, 43, 40, 2, 0), as
+  on final-6; the views and sign-off were not run again on that layout.
 - Two mutants survive the current draw (92 and 104), each a change that the explanations of
   runs/verify-4.rst cover (doc/verification.rst).
 - The Liberty models read input checks 22 to 45 ps better at SS than sign-off does, because they
