@@ -1,4 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
+
+# a recipe that pipes a check into tee must fail with the check, so every recipe runs in bash
+# with pipefail
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 # the release flow runs alone on 12 of the 15 cores; CI sets its own (mk/ci.mk)
 NUM_CORES = 12
 FLOW_VARIANT ?= base
@@ -163,6 +168,7 @@ signoff: gate-eco views
 	bash tests/scan/run.sh $(RELEASE_RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt
 	bash tests/unit/run.sh
 	bash tests/route_markers/run.sh
+	bash tests/make_status/run.sh
 	bash tests/four_state/run.sh
 	signoff run signoff/reghin_tcf.toml
 

@@ -9,7 +9,7 @@ CI_FLOW_CORES = 8
 SIGNOFF_CORES = 7
 
 ci_function = signoff run signoff/reghin_tcf.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_LOGS)/function
-ci_unit = bash tests/unit/run.sh && bash tests/route_markers/run.sh
+ci_unit = bash tests/unit/run.sh && bash tests/route_markers/run.sh && bash tests/make_status/run.sh
 ci_four_state = bash tests/four_state/run.sh
 
 # ORFS builds both synthesis outputs by one plain rule, which a parallel make would run twice,
