@@ -39,23 +39,24 @@ proc resize_gate {name master} {
 
 source $::env(FLOW_DIR)/local_gates.tcl
 
-# where the plan changes no gate, the ECO stage's layout is written on as it stands
+# where the plan changes no gate and the ECO stage left no route marker, its layout is written on
+# as it stands; with markers, the layout is routed again below with no gate changed
 set plan_file [open $::env(RESULTS_DIR)/gate_eco_plan.tcl]
 set changes [llength [regexp -all -inline -line {^(resize_gate|split_gate) } [read $plan_file]]]
 close $plan_file
-if {$changes == 0} {
-  # that layout must then be free of route markers, since nothing routes it again
-  set marker_file [open $::env(ECO_BASE_DIR)/eco_route_markers.txt]
-  set eco_markers [string trim [read $marker_file]]
-  close $marker_file
-  if {![string is integer -strict $eco_markers] || $eco_markers != 0} {
-    error "gate eco: no local gate to change, and the ECO stage left route markers: $eco_markers"
-  }
+set marker_file [open $::env(ECO_BASE_DIR)/eco_route_markers.txt]
+set eco_markers [string trim [read $marker_file]]
+close $marker_file
+if {![string is integer -strict $eco_markers]} {
+  error "gate eco: unreadable marker count of the ECO stage: $eco_markers"
+}
+if {$changes == 0 && $eco_markers == 0} {
   puts "gate eco: no local gate to change; the ECO stage's layout is written unchanged"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
   exit
 }
+puts "gate eco: $changes gate changes, $eco_markers route markers left by the ECO stage"
 source $::env(RESULTS_DIR)/gate_eco_plan.tcl
 global_connect
 
