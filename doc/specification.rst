@@ -147,12 +147,13 @@ Codeword building
 =================
 
 A codeword payload of B words (1 to 228) holds R = 2B units of 4 bytes at its start. For each
-profile q the builder sees the head frame of q, which is the oldest SDU whose entry is in q's
-header store. Of that frame it knows the byte length L, the bytes S already sent (a multiple of 4,
-and 0 for a fresh frame), the remaining units T4 = ceil((L - S) / 4) and the units A of the
-remaining payload that are already in the queue. A depends on timing. The count that the builder
-uses may lag the queue by one cycle but never overstates it. The builder repeats the following
-steps until R = 0, with q the profile of the current map entry.
+profile q the builder sees the head frame of q, which is the oldest SDU whose entry is in q's header
+store. Of that frame it knows the byte length L, the bytes S already sent (a multiple of 4, and 0
+for a fresh frame), the remaining units T4 = ceil((L - S) / 4) and the units A of the remaining
+payload that are already in the queue. A depends on timing. It is taken when the map walk decides
+the step and places it in its command queue, and it may lag the queue by one cycle but never
+overstates it. The builder repeats the following steps until R = 0, with q the profile of the
+current map entry.
 
 #. If R = 2, send a header-only idle frame and set R = 0.
 #. Otherwise, if q has a head frame and A >= 1:
@@ -178,8 +179,8 @@ reference model of the block implements this rule, and the RTL must agree with i
 
    * - Case
      - Outcome
-   * - One 1,812-byte SDU, all queued, B = 228
-     - T4 = 453 would leave one unit, so a fragment of 452 units (PLI 1,808, LF 0) is sent and a
+   * - One 788-byte SDU, all queued, B = 100
+     - T4 = 197 would leave one unit, so a fragment of 196 units (PLI 784, LF 0) is sent and a
        header-only idle frame fills the last 8 bytes. The 4-byte tail opens the next codeword of
        the profile.
    * - A 4-byte tail against a remainder of 16 bytes (R = 4, T4 = 1)
@@ -217,11 +218,13 @@ Reghin-TCF interface, MAP.
 Frame strobe and swap
 =====================
 
-The builder runs up to a FIFO's worth of words ahead of the line, so the swap is timed by the
-builder's position in the map and not by the moment the strobe is seen. ``enc{p}_frame`` arrives at
-least 64 line_clk cycles before the first payload word of its frame is wanted by the encoder, and
-after the first payload word of the previous frame. It crosses into core_clk through a toggle
-synchronizer and arms the swap. Only the swap uses up the arm.
+The map walk decides each step of the building rule whole (a header and all its units) and places it
+in a command queue of two entries. It can therefore be up to three steps ahead of the alignment
+window (the step being written and two queued), and the window and the line FIFO lie between it and
+the line. The swap is timed by the walk's position in the map and not by the moment the strobe is
+seen. ``enc{p}_frame`` arrives at least 64 line_clk cycles before the first payload word of its
+frame is wanted by the encoder, and after the first payload word of the previous frame. It crosses
+into core_clk through a toggle synchronizer and arms the swap. Only the swap uses up the arm.
 
 The arm is held clear while the port is not running (STATUS.RUNNING = 0) and during a core or line
 reset. A strobe is counted only if it arrives after these end. A strobe seen while the port is
@@ -266,22 +269,26 @@ A map whose codewords do not fill the frame exactly gives one of two outcomes.
 * The map has more codewords than the frame. The next strobe arrives while the arm is still set.
   It sets FLAGS.MAP_LONG and adds one to MAP_ERROR_COUNT[23:16], and the arm stays set. The builder
   completes the map and swaps at once at its end, so the next map starts late by the excess.
-* The map has fewer codewords than the frame. The builder completes the map and waits at its end.
-  When the wait exceeds 512 core_clk cycles (354 line_clk cycles), it sets FLAGS.MAP_SHORT and adds
-  one to MAP_ERROR_COUNT[31:24], once for that wait, and keeps waiting for the arm. The encoder sees
-  enc_valid low for the rest of the frame. A map end that the arm has already passed gives no wait,
-  so a short map is flagged only when its end comes more than 512 core_clk cycles before the arm.
+* The map has fewer codewords than the frame. The walk decides the map's last step and waits at its
+  end. The wait is counted from that decision, while the last steps may still be on their way to the
+  line, and when it exceeds 512 core_clk cycles (354 line_clk cycles) the builder sets
+  FLAGS.MAP_SHORT and adds one to MAP_ERROR_COUNT[31:24], once for that wait, and keeps waiting for
+  the arm. The encoder sees enc_valid low for the rest of the frame. A map end that the arm has
+  already passed gives no wait, so a short map is flagged only when its end comes more than 512
+  core_clk cycles before the arm.
 
 The wait of a port that has just become running, or that restarts after a line reset, is not a
-MAP_SHORT wait, because no map has been sent.
+MAP_SHORT wait, because no map has been sent. A map counts as sent once it has been walked, even if
+it gave no codeword (RUN = 0 in every entry to its end).
 
 Lit flag
 ========
 
 CTRL.LIT is the host's request to run a port, and STATUS.RUNNING is the effective flag. RUNNING
 rises at once when LIT is set, since the builder is idle then. It falls only at a codeword
-boundary, after the last word of the current codeword has been written to the line FIFO, or at
-once when the builder waits at a map end. A clear of LIT that is undone before the boundary has no
+boundary, after the last word of the codeword that the walk is building has been written to the
+line FIFO, or at once when the builder waits at a map end. Because the walk runs ahead, that
+codeword may follow the one on the line. A clear of LIT that is undone before the boundary has no
 effect. When RUNNING falls, the arm is cleared and the entry position is forgotten. Queued frames
 stay, and a partly sent frame continues later with a fresh header. A port lit again starts at the
 next armed swap, from a strobe that arrives after RUNNING has risen.
@@ -337,7 +344,9 @@ words were still in the line FIFO or the alignment window. Later SDUs are sent w
 The builder drops the entry from its header store, which advances its read pointer without showing
 the following entry in the same cycle, as a pop does. The next entry appears one cycle later, and
 the head multiplexer stays free of the line reset. The queue of that profile takes the number of
-words still to come from the frame and skips them one a cycle as they arrive.
+words still to come from the frame and skips them one a cycle as they arrive. Words of the frame
+that are already in the queue are skipped one a cycle as well, so a queue that was full regains
+room at one word a cycle, and ing_ready may fall for a few cycles meanwhile.
 
 The line reset reaches the builder region even on an unlit port, because it is part of the builder
 gate's enable and is synchronized on the ungated branch. A queue that is still discarding also
@@ -1193,7 +1202,7 @@ document given.
      - Rates
    * - TCF-IN-04
      - SDUs of 1 to 4,095 bytes, longer than a queue included, arrive whole and in order for each
-       port ID.
+       profile. SDUs of one port ID keep their order when they use one profile.
      - Data flow of one port
    * - TCF-FR-01
      - Every header has the stated layout and HEC, and every frame its padding.
