@@ -121,13 +121,15 @@ Ingress
      - Profile queue of the SDU.
    * - 15:0
      - XGEM port ID
-     - Written into every header of the SDU.
+     - Written into every header of the SDU, 0 to 0xFFFE. 0xFFFF is reserved for idle frames.
 
 A word transfers in a cycle in which ing_valid and ing_ready are both 1. The source holds valid,
 data and side stable until the word transfers. ing_ready is a register, and the source must allow
 it to fall in any cycle.
 An SDU of L bytes has ceil(L/8) words. Its first word carries the sideband, and the word after its
-last word starts the next SDU. The unused bytes of the last word are ignored.
+last word starts the next SDU. The unused bytes of the last word are ignored. After a core reset the
+block takes the next word as the first word of an SDU, so the source starts again with the first
+word of an SDU.
 
 While the SDU's profile queue and header store have room, ing_ready stays high and the port accepts
 one word per core_clk cycle. A full profile queue (128 words) or a full header store (8 SDUs of that
@@ -140,8 +142,9 @@ next cycle. Both wait in the skid entry behind the input register and go on, in 
 appears. On an unlit port, an SDU of 1,100 bytes offered to an empty queue is therefore taken up to
 its 130th word, and 32 one-word SDUs, eight of each profile, are followed by up to two more words.
 
-An SDU with byte count 0 is one word, which is accepted and discarded. It sets FLAGS.SDU_DROP,
-counts in DROP_COUNT and does not count in SDU_COUNT.
+An SDU with byte count 0 is one word, which is accepted and discarded. It needs no room in its
+profile's queue or header store. It sets FLAGS.SDU_DROP, counts in DROP_COUNT and does not count in
+SDU_COUNT.
 
 Encoder
 =======
@@ -548,8 +551,10 @@ Address 0x110 + 0x20 p.
      - CODEWORDS
      - RO
      - 0
-     - Codewords completed by the builder, idle codewords of out-of-range entries included.
-       Wraps. A read returns the count of one core_clk cycle earlier.
+     - Codewords completed by the builder, idle codewords of out-of-range entries included,
+       counted when the last word is written into the line FIFO. A codeword that a line reset
+       then drops from the FIFO is counted. Wraps. A read returns the count of one core_clk cycle
+       earlier.
 
 MAP_ERROR_COUNT
 ---------------
@@ -640,7 +645,8 @@ value. Bits 31:28 read 0.
      - BUDGET
      - RW
      - none
-     - Payload words per codeword, 1 to 228 (228 words are 1,824 bytes).
+     - Payload words per codeword, 1 to 228 (228 words are 1,824 bytes). An SDU or tail of 1
+       to 4 bytes is sent only in a codeword of 3 or more words.
 
 While the port is running, a MAP write goes to the bank that is the shadow in the core_clk cycle in
 which the SRAM write is performed, and a MAP read reads the shadow bank in the same way. While the
@@ -702,17 +708,26 @@ Requests that meet
      - The strobe arms the next swap and does not count as MAP_LONG.
    * - Full queue or header store of one profile, SDUs of other profiles waiting
      - The whole port stops until that profile has room. A profile that the map never serves
-       therefore stops the port until the host changes the map.
+       therefore stops the port until the host changes the map. So does a profile whose entries
+       in the map all have BUDGET 1 or 2, once its head frame is an SDU or tail of 1 to 4 bytes,
+       because such a frame is sent only in a codeword of 3 or more words. A profile that carries
+       SDUs of 1 to 4 bytes, or whose SDUs can leave such a tail, therefore needs an entry with
+       BUDGET of 3 or more in every map that serves it.
    * - Ingress write and builder read of one queue
      - Each side has its own pointer. The builder sees new words at most one cycle late.
    * - Ingress transfer during a core reset
      - Refused, ing_ready is 0. ing_ready rises once the port can accept, and a word offered then
-       transfers in the first cycle with ing_ready high.
+       transfers in the first cycle with ing_ready high. The source starts again with the first
+       word of an SDU.
    * - Ingress transfer during a line reset
      - Accepted as usual, on an unlit port too. Words of a partly sent SDU are discarded as they
        arrive, during the reset and after it, so they never fill the queue.
    * - Encoder port during a core or line reset
-     - enc_valid is 0. After the reset the first word offered is the first word of a codeword.
+     - enc_valid falls at the first line_clk edge after line_rst_n falls. After core_rst_n falls,
+       words already in the line FIFO are offered as usual until the FIFO's clear flag has
+       crossed, and enc_valid falls within 3 core_clk and 4 line_clk cycles. Either reset can
+       therefore cut a codeword before its last word. After the reset the first word offered is
+       the first word of a codeword.
    * - Register access during a core reset
      - Not acknowledged. A request pending during the reset is performed after the reset ends,
        on the reset values.
