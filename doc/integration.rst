@@ -398,10 +398,15 @@ is in reset. The resets may be released in any order, and each may be applied al
 
 The testbench holds a core reset for 40 or 60 core_clk cycles, a line reset for 20 or more line_clk
 cycles, a reg reset for 18 to 20 reg_clk cycles and all three together for 17 reg_clk cycles, with
-every clock running. Shorter resets have not been simulated. A usual order at power-up is to
-release reg_rst_n and core_rst_n once the chip PLL is locked, configure the maps, and release
-line_rst_n once the PON transmit PLL is locked. The pass-through has no reset and follows its
-input two cycles later from the first clock edges.
+every clock running. Each synchronizer asserts its reset as soon as the pin falls and holds it for
+two edges of its clock after the pin rises, so a core or reg reset pulse of any length acts in full,
+provided its clock runs. A line reset also reaches core_clk through a synchronizer, so it must last
+at least one core_clk cycle (0.9 ns) with both core_clk and line_clk running. A shorter line reset
+can miss the builder region of a port that is not running, whose line FIFO then stays held, and the
+port sends nothing when it is lit again. A usual order at power-up is to release reg_rst_n and
+core_rst_n once the chip PLL is locked, configure the maps, and release line_rst_n once the PON
+transmit PLL is locked. The pass-through has no reset and follows its input two cycles later from
+the first clock edges.
 
 Frame strobe
 ============
@@ -473,6 +478,12 @@ is therefore:
 #. Run scan_clk at up to 100 MHz, with ``scan_in`` changing and ``scan_out`` sampled against it
    within the shift budgets of `Port budgets`_.
 #. Stop scan_clk and set scan_en to 0 before the functional clocks start again.
+#. Assert all three resets before the functional clocks start, and release them with the clocks
+   running, after the lengths given in `Resets`_.
+
+The last step is needed because the state of every register is unknown after a shift. The map
+banks may also have been written during the shift, so the host writes them again as in
+`Host procedure`_.
 
 In shift mode ``pt_out`` shows chain data and not the delayed ``pt_in``. The shift of all 16
 chains has been simulated on the routed netlist of final-3 in Icarus Verilog, as a step of ``make
