@@ -45,12 +45,14 @@ module tcf_header_fifo (
   always_ff @(posedge write_clk) begin
     if (reset) begin
       write_pointer <= '0;
-      write_free <= 4'd8;
     end else begin
       write_pointer <= write_pointer_next;
-      write_free <= 4'd8 - (write_pointer_next - read_pointer);
     end
   end
+
+  // free count from both pointers as they stand, not registered on the ingress gate, because
+  // that gate may be stopped while the builder empties the store
+  assign write_free = 4'd8 - (write_pointer - read_pointer);
 
   // read side
   assign read_pointer_next = read_pointer + {3'd0, read_pop || read_drop};
@@ -60,6 +62,8 @@ module tcf_header_fifo (
   assign head_index = read_pointer[2:0] + {2'd0, read_pop};
   assign head_entry = entries[head_index];
 
+  // read_count is stale at the first edge after the builder gate opens. The builder wakes
+  // waiting for a swap and reads the count only several edges later, so this is harmless
   always_ff @(posedge read_clk) begin
     if (reset) begin
       read_pointer <= '0;

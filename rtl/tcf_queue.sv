@@ -46,12 +46,14 @@ module tcf_queue (
   always_ff @(posedge write_clk) begin
     if (reset) begin
       write_pointer <= '0;
-      write_free <= 8'd128;
     end else begin
       write_pointer <= write_pointer_next;
-      write_free <= 8'd128 - (write_pointer_next - read_pointer);
     end
   end
+
+  // free count from both pointers as they stand, not registered on the ingress gate, because
+  // that gate may be stopped while the builder empties the queue
+  assign write_free = 8'd128 - (write_pointer - read_pointer);
 
   // discard of a dropped frame, one word a cycle as the words arrive
   assign skip = (discard != 10'd0) && (alloc_pointer != write_pointer);
@@ -62,6 +64,8 @@ module tcf_queue (
   assign alloc_pointer_next = alloc_pointer + (alloc_enable ? alloc_words : 8'd0) + {7'd0, skip};
   assign read_pointer_next = flush ? alloc_pointer_next : read_pointer + {7'd0, read_advance} + {7'd0, skip};
 
+  // level and arrived are stale at the first edge after the builder gate opens. The builder
+  // wakes waiting for a swap and reads them only several edges later, so this is harmless
   always_ff @(posedge read_clk) begin
     if (reset) begin
       alloc_pointer <= '0;
