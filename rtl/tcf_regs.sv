@@ -64,11 +64,12 @@ module tcf_regs #(
   logic [31:0]   register_value;
   logic [3:0][31:0] port_value;
 
+  // no reset, so that a handshake keeps its request level across a core reset
   tcf_sync #(
     .WIDTH (1)
   ) u_request_sync (
     .clk   (clk),
-    .reset (reset),
+    .reset (1'b0),
     .d     (request),
     .q     (request_sync)
   );
@@ -91,12 +92,15 @@ module tcf_regs #(
   assign access_entry = access_address[5:0];
   assign access_data  = access_wdata[27:0];
 
-  // access sequence
+  // access sequence. A core reset ends every access but an acknowledged one, whose acknowledge
+  // and read data stay until the request falls, because reg_clk may still be sampling them
   always_ff @(posedge clk) begin
     if (reset) begin
-      state       <= IDLE;
-      acknowledge <= 1'b0;
       map_request <= '0;
+      if (state != ACKNOWLEDGE || !request_sync) begin
+        state       <= IDLE;
+        acknowledge <= 1'b0;
+      end
     end else begin
       map_request <= '0;
       case (state)
@@ -216,10 +220,9 @@ module tcf_regs #(
     end
   end
 
+  // read data has no reset and changes only in an access, never under a raised acknowledge
   always_ff @(posedge clk) begin
-    if (reset) begin
-      read_data <= '0;
-    end else if (state == DECODE && !access_write) begin
+    if (state == DECODE && !access_write) begin
       read_data <= register_value;
     end else if (state == MAP_ACCESS && !access_write) begin
       for (int p = 0; p < 4; p++) begin

@@ -90,7 +90,7 @@ reason = "access held stable from request to acknowledge, captured once the sync
 scheme = "qualified"
 from = ["u_regs.read_data"]
 to = ["u_reg_port.cfg_rdata"]
-reason = "read data held while the acknowledge is high, captured once the synchronized acknowledge is seen"
+reason = "read data held while the acknowledge is high, captured once the synchronized acknowledge is seen. It has no reset and changes only as an access is performed, and a core reset leaves a raised acknowledge up until the request falls"
 
 # line FIFO, one per port
 [[crossing]]
