@@ -14,17 +14,19 @@ module tcf_ingress_input (
   output logic        wake
 );
 
+  logic ready;
+
   // port registers
   always_ff @(posedge clk) begin
     if (reset) begin
       word_valid <= 1'b0;
     end else begin
-      word_valid <= ing_valid && ing_ready;
+      word_valid <= ing_valid && ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ing_ready) begin
+    if (ready) begin
       word_data <= ing_data;
       word_side <= ing_side;
     end
@@ -32,11 +34,15 @@ module tcf_ingress_input (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      ing_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      ing_ready <= accept;
+      ready <= accept;
     end
   end
+
+  // gated by the synchronized core reset, which asserts asynchronously, so that ing_ready is
+  // low at the first edge of a reset as well
+  assign ing_ready = ready && !reset;
 
   // wake enable of the ingress gate, set through the reset so the region sees it
   always_ff @(posedge clk) begin
