@@ -20,22 +20,27 @@ module tcf_line_out (
 );
 
   logic load;
+  logic valid;
 
-  assign load = !enc_valid || enc_ready;
+  assign load = !valid || enc_ready;
   assign fifo_read = load;
 
   // encoder registers
   always_ff @(posedge clk) begin
     if (reset || fifo_hold) begin
-      enc_valid <= 1'b0;
+      valid     <= 1'b0;
       enc_first <= 1'b0;
       enc_last  <= 1'b0;
     end else if (load) begin
-      enc_valid <= !fifo_empty;
+      valid     <= !fifo_empty;
       enc_first <= fifo_first && !fifo_empty;
       enc_last  <= fifo_last && !fifo_empty;
     end
   end
+
+  // gated by the synchronized line reset, which asserts asynchronously, so that enc_valid is
+  // low at the first edge of a reset as well
+  assign enc_valid = valid && !reset;
 
   // the data register follows the FIFO head whenever it may change, so enc_ready reaches its
   // enables through one gate; the word is only used together with enc_valid

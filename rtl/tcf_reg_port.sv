@@ -18,6 +18,7 @@ module tcf_reg_port (
 );
 
   logic acknowledge_sync;
+  logic acknowledged;
   logic request_start;
 
   tcf_sync #(
@@ -30,7 +31,7 @@ module tcf_reg_port (
   );
 
   // a new request waits until the previous handshake has fully ended on both sides
-  assign request_start = cfg_req && !request && !acknowledge_sync && !cfg_ack;
+  assign request_start = cfg_req && !request && !acknowledge_sync && !acknowledged;
 
   // request towards core_clk
   always_ff @(posedge clk) begin
@@ -55,18 +56,22 @@ module tcf_reg_port (
   // acknowledge and read data towards the host
   always_ff @(posedge clk) begin
     if (reset) begin
-      cfg_ack <= 1'b0;
+      acknowledged <= 1'b0;
     end else begin
-      cfg_ack <= acknowledge_sync && (cfg_ack || request);
+      acknowledged <= acknowledge_sync && (acknowledged || request);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       cfg_rdata <= '0;
-    end else if (acknowledge_sync && request && !cfg_ack) begin
+    end else if (acknowledge_sync && request && !acknowledged) begin
       cfg_rdata <= read_data;
     end
   end
+
+  // gated by the synchronized reg reset, which asserts asynchronously, so that cfg_ack is low
+  // at the first edge of a reset as well
+  assign cfg_ack = acknowledged && !reset;
 
 endmodule
