@@ -2,6 +2,7 @@ module tcf_map (
   input  logic        clk,
   input  logic        reset,
   input  logic        line_reset,
+  input  logic        line_reset_core,
 
   input  logic        lit,
   input  logic        write_bank,
@@ -31,6 +32,7 @@ module tcf_map (
 );
 
   logic        frame_toggle_sync;
+  logic        frame_toggle_delayed;
   logic        frame_toggle_seen;
   logic        strobe_blocked;
   logic        strobe;
@@ -65,13 +67,20 @@ module tcf_map (
     .q     (frame_toggle_sync)
   );
 
+  // one stage more on the toggle than on the synchronized line reset, so that the clear of the
+  // toggle by a line reset is masked from its first cycle with a stage to spare. The port copy
+  // of the line reset holds the mask until that change has passed
+  always_ff @(posedge clk) begin
+    frame_toggle_delayed <= frame_toggle_sync;
+  end
+
   // the seen copy follows the toggle while strobes are ignored, so a toggle cleared by a
   // line reset or left over from before a core reset never counts as a strobe
-  assign strobe_blocked = reset || line_reset || !running;
-  assign strobe = !strobe_blocked && (frame_toggle_sync != frame_toggle_seen);
+  assign strobe_blocked = reset || line_reset_core || line_reset || !running;
+  assign strobe = !strobe_blocked && (frame_toggle_delayed != frame_toggle_seen);
 
   always_ff @(posedge clk) begin
-    frame_toggle_seen <= frame_toggle_sync;
+    frame_toggle_seen <= frame_toggle_delayed;
   end
 
   // swap arm

@@ -127,8 +127,9 @@ module tcf_port #(
   logic        range_seen;
   logic        short_seen;
 
-  // port copy of the line reset, so the top synchronizer drives four loads and not every
-  // port's flush and clear logic. it moves both edges of a line reset one core_clk cycle later.
+  // port copy of the line reset, so the top synchronizer drives only this register and the
+  // map's strobe mask of each port, and not every port's flush and clear logic. it moves both
+  // edges of a line reset one core_clk cycle later.
   // keep stops flat synthesis from merging the four port copies into one
   (* keep *) always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -247,31 +248,32 @@ module tcf_port #(
 
   // profile map, lit flag and swap arm
   tcf_map u_map (
-    .clk          (core_clk),
-    .reset        (core_reset),
-    .line_reset   (port_line_reset),
-    .lit          (lit),
-    .write_bank   (write_bank),
-    .builder_idle (builder_idle),
-    .running      (running),
-    .frame_toggle (frame_toggle),
-    .armed        (armed),
-    .swap         (swap),
-    .active_bank  (active_bank),
-    .started      (started),
-    .frame_count  (frame_count),
-    .long_count   (long_count),
-    .long_event   (map_long_event),
-    .entry_read   (entry_read),
-    .entry_index  (entry_index),
-    .entry_valid  (entry_valid),
-    .entry_data   (entry_data),
-    .host_request (map_request),
-    .host_write   (map_write),
-    .host_entry   (map_entry),
-    .host_wdata   (map_wdata),
-    .host_done    (map_done),
-    .host_rdata   (map_rdata)
+    .clk             (core_clk),
+    .reset           (core_reset),
+    .line_reset      (port_line_reset),
+    .line_reset_core (line_reset_core),
+    .lit             (lit),
+    .write_bank      (write_bank),
+    .builder_idle    (builder_idle),
+    .running         (running),
+    .frame_toggle    (frame_toggle),
+    .armed           (armed),
+    .swap            (swap),
+    .active_bank     (active_bank),
+    .started         (started),
+    .frame_count     (frame_count),
+    .long_count      (long_count),
+    .long_event      (map_long_event),
+    .entry_read      (entry_read),
+    .entry_index     (entry_index),
+    .entry_valid     (entry_valid),
+    .entry_data      (entry_data),
+    .host_request    (map_request),
+    .host_write      (map_write),
+    .host_entry      (map_entry),
+    .host_wdata      (map_wdata),
+    .host_done       (map_done),
+    .host_rdata      (map_rdata)
   );
 
   // codeword builder and align window

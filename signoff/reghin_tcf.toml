@@ -115,7 +115,7 @@ reason = "FIFO words and their first and last flags, read only at slots that the
 scheme = "synchroniser"
 from = ["u_port*.u_line_out.frame_toggle"]
 to = ["u_port*.u_map.u_frame_sync.stage1"]
-reason = "frame strobe as a toggle, one change per 125 us frame"
+reason = "frame strobe as a toggle, one change per 125 us frame. The clear by a line reset reaches the strobe a stage after the synchronized line reset masks strobes, and before the port copy of the line reset ends the mask"
 
 [[crossing]]
 scheme = "synchroniser"
