@@ -31,6 +31,7 @@ module tcf_map (
   output logic [27:0] host_rdata
 );
 
+  logic        running_next;
   logic        frame_toggle_sync;
   logic        frame_toggle_delayed;
   logic        frame_toggle_seen;
@@ -49,11 +50,13 @@ module tcf_map (
   logic [27:0] bank_rdata [2];
 
   // effective lit flag
+  assign running_next = lit || (running && !builder_idle);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       running <= 1'b0;
     end else begin
-      running <= lit || (running && !builder_idle);
+      running <= running_next;
     end
   end
 
@@ -83,9 +86,9 @@ module tcf_map (
     frame_toggle_seen <= frame_toggle_delayed;
   end
 
-  // swap arm
+  // swap arm, cleared at the edge at which RUNNING falls
   always_ff @(posedge clk) begin
-    if (strobe_blocked) begin
+    if (strobe_blocked || !running_next) begin
       armed <= 1'b0;
     end else if (swap) begin
       armed <= strobe;
