@@ -2,6 +2,7 @@ module tcf_map (
   input  logic        clk,
   input  logic        reset,
   input  logic        line_reset,
+  input  logic        line_reset_core,
 
   input  logic        lit,
   input  logic        write_bank,
@@ -30,7 +31,9 @@ module tcf_map (
   output logic [27:0] host_rdata
 );
 
+  logic        running_next;
   logic        frame_toggle_sync;
+  logic        frame_toggle_delayed;
   logic        frame_toggle_seen;
   logic        strobe_blocked;
   logic        strobe;
@@ -47,11 +50,13 @@ module tcf_map (
   logic [27:0] bank_rdata [2];
 
   // effective lit flag
+  assign running_next = lit || (running && !builder_idle);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       running <= 1'b0;
     end else begin
-      running <= lit || (running && !builder_idle);
+      running <= running_next;
     end
   end
 
@@ -65,18 +70,25 @@ module tcf_map (
     .q     (frame_toggle_sync)
   );
 
-  // the seen copy follows the toggle while strobes are ignored, so a toggle cleared by a
-  // line reset or left over from before a core reset never counts as a strobe
-  assign strobe_blocked = reset || line_reset || !running;
-  assign strobe = !strobe_blocked && (frame_toggle_sync != frame_toggle_seen);
-
+  // one stage more on the toggle than on the synchronized line reset, so that the clear of the
+  // toggle by a line reset is masked from its first cycle with a stage to spare. The port copy
+  // of the line reset holds the mask until that change has passed
   always_ff @(posedge clk) begin
-    frame_toggle_seen <= frame_toggle_sync;
+    frame_toggle_delayed <= frame_toggle_sync;
   end
 
-  // swap arm
+  // the seen copy follows the toggle while strobes are ignored, so a toggle cleared by a
+  // line reset or left over from before a core reset never counts as a strobe
+  assign strobe_blocked = reset || line_reset_core || line_reset || !running;
+  assign strobe = !strobe_blocked && (frame_toggle_delayed != frame_toggle_seen);
+
   always_ff @(posedge clk) begin
-    if (strobe_blocked) begin
+    frame_toggle_seen <= frame_toggle_delayed;
+  end
+
+  // swap arm, cleared at the edge at which RUNNING falls
+  always_ff @(posedge clk) begin
+    if (strobe_blocked || !running_next) begin
       armed <= 1'b0;
     end else if (swap) begin
       armed <= strobe;
