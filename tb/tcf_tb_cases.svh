@@ -1,8 +1,597 @@
   // Added tests of the bench. The bench passes every test name that it does not know to
   // test_added, which runs the test of that name or fails on a name that it does not know.
 
+  function automatic logic [27:0] all_profiles_entry(int index);
+    return entry(1, index, FULL, index == PROFILES - 1);
+  endfunction
+
+  // a 64-word sdu of profile q after its header store or queue has been full and has drained
+  task automatic room_round(int p, int q, int count, int length, output int cycles, output int low);
+    int start;
+    int waited;
+    ctrl_write(p, 1'b0, 1'b1);
+    for (int i = 0; i < count; i++)
+      void'(offer_random(p, q, length));
+    wait_accepted(p, 2000);
+    ctrl_write(p, 1'b1, 1'b1);
+    strobe(p);
+    wait_drained(1 << p, 8 * FULL);
+    wait_core(2000);
+
+    start = offer_q[p].size();
+    void'(offer_random(p, q, 512));
+    mark_burst(p, start);
+    low = 0;
+    waited = 0;
+    while ((offer_q[p].size() > 0 || cur_valid[p]) && waited < 400) begin
+      @(posedge core_clk);
+      if (ing_valid[p] && !ing_ready[p])
+        low++;
+      waited++;
+    end
+    wait_core(1);
+    cycles = int'(burst_end[p] - burst_begin[p]);
+
+    strobe(p);
+    wait_drained(1 << p, 8 * FULL);
+    wait_quiet(1 << p, 300, 8 * FULL);
+  endtask
+
+  task automatic test_ingress_room();
+    int store_cycles [PORTS];
+    int store_low [PORTS];
+    int queue_cycles [PORTS];
+    int queue_low [PORTS];
+    string store_text;
+    string queue_text;
+    for (int p = 0; p < PORTS; p++) begin
+      logic [27:0] map [$];
+      for (int i = 0; i < PROFILES; i++)
+        map.push_back(all_profiles_entry(i));
+      setup_port(p, map, map, 1'b0);
+    end
+
+    // eight 8-byte sdus fill the header store, 128 words fill the queue
+    fork
+      begin
+        for (int i = 0; i < PORTS; i++)
+          fork
+            automatic int p = i;
+            begin
+              room_round(p, p, 8, 8, store_cycles[p], store_low[p]);
+              room_round(p, (p + 2) % PROFILES, 1, 1024, queue_cycles[p], queue_low[p]);
+            end
+          join_none
+        wait fork;
+      end
+    join
+
+    store_text = "";
+    queue_text = "";
+    for (int p = 0; p < PORTS; p++) begin
+      note($sformatf("port %0d: 64 words in %0d and %0d core cycles after a full header store and a full queue drained",
+                     p, store_cycles[p], queue_cycles[p]));
+      if (store_cycles[p] != 64 || store_low[p] != 0)
+        store_text = {store_text, $sformatf(" port %0d: %0d cycles, ing_ready low in %0d;", p, store_cycles[p], store_low[p])};
+      if (queue_cycles[p] != 64 || queue_low[p] != 0)
+        queue_text = {queue_text, $sformatf(" port %0d: %0d cycles, ing_ready low in %0d;", p, queue_cycles[p], queue_low[p])};
+    end
+    if (store_text != "")
+      fail($sformatf("64-word SDU after its profile's full header store drained while the ingress was idle:%s expected 64 cycles",
+                     store_text));
+    if (queue_text != "")
+      fail($sformatf("64-word SDU after its profile's full queue drained while the ingress was idle:%s expected 64 cycles",
+                     queue_text));
+    for (int p = 0; p < PORTS; p++)
+      check_counters(p);
+  endtask
+
+  // one register access whose request leads a core reset by lead_ns
+  task automatic access_over_reset(bit write, logic [11:0] address, logic [31:0] wdata, real lead_ns,
+                                   output logic [31:0] rdata, output int ack_phase);
+    int reset_phase;
+    int count;
+    bit ack_low;
+    bit rose_in_reset;
+    while (reg_lock)
+      @(negedge reg_clk);
+    reg_lock = 1'b1;
+    @(negedge reg_clk);
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = wdata;
+    cfg_req = 1'b1;
+    reset_phase = 0;
+    rose_in_reset = 1'b0;
+    ack_phase = -1;
+    rdata = 'x;
+    fork
+      begin
+        #(lead_ns);
+        core_rst_n = 1'b0;
+        reset_phase = 1;
+        on_core_reset();
+        ack_low = !cfg_ack;
+        repeat (40) begin
+          @(posedge core_clk);
+          if (!cfg_ack)
+            ack_low = 1'b1;
+          else if (ack_low)
+            rose_in_reset = 1'b1;
+        end
+        #0.1;
+        core_rst_n = 1'b1;
+        reset_phase = 2;
+      end
+      begin
+        // cfg_ack and cfg_rdata change on the rising reg_clk edge
+        count = 0;
+        while (!cfg_ack && count < 400) begin
+          @(posedge reg_clk);
+          #0.01;
+          count++;
+        end
+        if (cfg_ack) begin
+          ack_phase = core_rst_n ? reset_phase : 1;
+          rdata = cfg_rdata;
+        end
+        @(negedge reg_clk);
+        cfg_req = 1'b0;
+        count = 0;
+        while (cfg_ack && count < 400) begin
+          @(negedge reg_clk);
+          count++;
+        end
+      end
+    join
+    if (rose_in_reset && ack_phase >= 0)
+      ack_phase = 1;
+    reg_lock = 1'b0;
+  endtask
+
+  task automatic test_reset_access();
+    real leads [$];
+    string names [3] = '{"read of CTRL of port 1", "read of ID", "write of SCRATCH"};
+    int trials [3];
+    int in_reset [3];
+    int unanswered [3];
+    int wrong [3];
+    string first_in_reset [3];
+    string first_wrong [3];
+    for (real lead = 1.07; lead < 20.0; lead += 3.0)
+      leads.push_back(lead);
+    for (real lead = 20.07; lead < 38.5; lead += 0.4)
+      leads.push_back(lead);
+    for (real lead = 39.07; lead < 60.0; lead += 4.0)
+      leads.push_back(lead);
+    for (int c = 0; c < 3; c++) begin
+      trials[c] = 0;
+      in_reset[c] = 0;
+      unanswered[c] = 0;
+      wrong[c] = 0;
+      first_in_reset[c] = "";
+      first_wrong[c] = "";
+    end
+
+    foreach (leads[i])
+      for (int c = 0; c < 3; c++) begin
+        logic [31:0] value;
+        logic [31:0] after;
+        logic [31:0] written;
+        int phase;
+        bit good;
+        string where;
+        ctrl_write(1, 1'b0, 1'b1);
+        written = $urandom | 32'h1;
+        case (c)
+          0: access_over_reset(1'b0, port_reg(1, R_CTRL), $urandom, leads[i], value, phase);
+          1: access_over_reset(1'b0, 12'h000, $urandom, leads[i], value, phase);
+          default: access_over_reset(1'b1, 12'h008, written, leads[i], value, phase);
+        endcase
+        trials[c]++;
+        where = $sformatf("request %0.2f ns before core_rst_n fell", leads[i]);
+        if (phase < 0) begin
+          unanswered[c]++;
+          if (first_in_reset[c] == "")
+            first_in_reset[c] = {where, ": no cfg_ack"};
+          continue;
+        end
+        if (phase == 1) begin
+          in_reset[c]++;
+          if (first_in_reset[c] == "")
+            first_in_reset[c] = (c == 2) ? {where, ": cfg_ack rose during the reset"}
+                                         : $sformatf("%s: cfg_ack rose during the reset with cfg_rdata %08h", where, value);
+        end
+        case (c)
+          0: good = (value === 32'h2) || (phase == 2 && value === 32'h0);
+          1: good = (value === 32'h5443_4601);
+          default: begin
+            reg_read(12'h008, after);
+            good = (after === 32'h0) || (phase == 2 && after === written);
+            value = after;
+          end
+        endcase
+        if (!good) begin
+          string when;
+          string what;
+          when = "after the reset";
+          if (phase == 0)
+            when = "before the reset";
+          else if (phase == 1)
+            when = "during the reset";
+          what = "cfg_rdata";
+          if (c == 2)
+            what = "SCRATCH then reads";
+          wrong[c]++;
+          if (first_wrong[c] == "")
+            first_wrong[c] = $sformatf("%s, acknowledged %s: %s %08h", where, when, what, value);
+        end
+      end
+
+    for (int c = 0; c < 3; c++) begin
+      note($sformatf("%s meeting a core reset: %0d trials, %0d acknowledged during the reset, %0d unanswered, %0d with wrong data",
+                     names[c], trials[c], in_reset[c], unanswered[c], wrong[c]));
+      if (in_reset[c] + unanswered[c] > 0)
+        fail($sformatf("%s meeting a core reset: cfg_ack during the reset or missing in %0d of %0d trials, first at %s",
+                       names[c], in_reset[c] + unanswered[c], trials[c], first_in_reset[c]));
+      if (wrong[c] > 0)
+        fail($sformatf("%s meeting a core reset: data that the reset changed in %0d of %0d trials, first at %s",
+                       names[c], wrong[c], trials[c], first_wrong[c]));
+    end
+    reg_expect(12'h000, 32'h5443_4601, 32'hFFFF_FFFF, "ID after the core resets");
+  endtask
+
+  // ing_ready at every core_clk edge of a core reset, the first one included
+  task automatic test_reset_ready();
+    real phases [$];
+    int high [PORTS];
+    int first [PORTS];
+    int offered [PORTS];
+    int edges;
+    bit stop;
+    string text;
+    for (real phase = 0.03; phase < 0.87; phase += 0.06)
+      phases.push_back(phase);
+    for (int p = 0; p < PORTS; p++) begin
+      high[p] = 0;
+      first[p] = 0;
+      offered[p] = 0;
+    end
+    edges = 0;
+    stop = 1'b0;
+
+    fork
+      begin
+        int since_fall;
+        since_fall = 0;
+        while (!stop) begin
+          @(posedge core_clk);
+          if (!core_rst_n) begin
+            edges++;
+            for (int p = 0; p < PORTS; p++)
+              if (ing_ready[p] !== 1'b0) begin
+                high[p]++;
+                if (since_fall == 0)
+                  first[p]++;
+                if (ing_valid[p])
+                  offered[p]++;
+              end
+            since_fall++;
+          end else
+            since_fall = 0;
+        end
+      end
+      begin
+        for (int round = 0; round < 2; round++)
+          foreach (phases[i]) begin
+            for (int p = 0; p < PORTS; p++)
+              void'(offer_random(p, (p + round) % PROFILES, 400));
+            wait_core(8 + i % 5);
+            @(posedge core_clk);
+            #(phases[i]);
+            for (int p = 0; p < PORTS; p++)
+              if (!(ing_valid[p] && ing_ready[p]))
+                fail($sformatf("bench: port %0d not transferring when the core reset falls", p));
+            // the checker drops the word only after the first edge, so it stays offered there
+            core_rst_n = 1'b0;
+            @(posedge core_clk);
+            on_core_reset();
+            repeat (39) @(posedge core_clk);
+            #0.1;
+            core_rst_n = 1'b1;
+            wait_core(30);
+          end
+        stop = 1'b1;
+      end
+    join
+
+    text = "";
+    for (int p = 0; p < PORTS; p++)
+      if (high[p] > 0)
+        text = {text, $sformatf(" port %0d at %0d edges (%0d the first after the fall, %0d with a word offered);",
+                                p, high[p], first[p], offered[p])};
+    note($sformatf("%0d core resets, %0d core_clk edges with core_rst_n low", 2 * phases.size(), edges));
+    if (text != "")
+      fail($sformatf("ing_ready 1 at core_clk edges during a core reset:%s expected 0 at every edge", text));
+
+    // the ports still carry whole sdus
+    for (int p = 0; p < PORTS; p++) begin
+      logic [27:0] map [$];
+      map = '{entry(1, p, FULL, 1)};
+      setup_port(p, map, map, 1'b1);
+      for (int i = 0; i < 4; i++)
+        void'(offer_random(p, p, $urandom_range(300, 1)));
+      strobe(p);
+    end
+    wait_drained(4'hF, 8 * FULL);
+    wait_quiet(4'hF, 300, 8 * FULL);
+    for (int p = 0; p < PORTS; p++)
+      check_counters(p);
+  endtask
+
+  // line resets, stepped over the line_clk period, with the swap armed on ports 0 and 1 and not on 2 and 3
+  task automatic test_line_reset_arm();
+    real phases [$];
+    logic [31:0] earlier [PORTS];
+    logic [31:0] flags;
+    logic [31:0] count;
+    logic [31:0] status;
+    logic [7:0] long_count [PORTS];
+    int long_seen [PORTS];
+    int arm_seen [PORTS];
+    string long_text;
+    string arm_text;
+    int read_trials;
+    int read_seen;
+    string read_text;
+    for (real phase = 0.03; phase < 1.28; phase += 0.05)
+      phases.push_back(phase);
+    for (int p = 0; p < PORTS; p++) begin
+      logic [27:0] map [$];
+      map = (p < 2) ? '{entry(3, p, FULL, 1)} : '{entry(1, p, 4, 1)};
+      setup_port(p, map, map, 1'b1);
+      reg_read(port_reg(p, R_MAP_ERROR), count);
+      long_count[p] = count[23:16];
+      long_seen[p] = 0;
+      arm_seen[p] = 0;
+    end
+    long_text = "";
+    arm_text = "";
+
+    foreach (phases[t]) begin
+      // ports 1 and 3 see one more strobe, while unlit, so the ports differ in the parity of strobes since the line reset
+      ctrl_write(1, 1'b0, 1'b1);
+      ctrl_write(3, 1'b0, 1'b1);
+      strobe(1);
+      strobe(3);
+      wait_line(12);
+      ctrl_write(1, 1'b1, 1'b1);
+      ctrl_write(3, 1'b1, 1'b1);
+
+      for (int p = 0; p < PORTS; p++)
+        strobe(p);
+      wait_line(40);
+      for (int p = 2; p < PORTS; p++) begin
+        status_read(p, earlier[p]);
+        if (earlier[p][2:0] !== 3'b001 && earlier[p][2:0] !== 3'b011)
+          fail($sformatf("bench: port %0d STATUS %08h before the line reset, expected running and not armed", p, earlier[p]));
+      end
+      strobe(0);
+      strobe(1);
+      wait_line(20);
+      for (int p = 0; p < 2; p++) begin
+        status_read(p, earlier[p]);
+        if (earlier[p][2] !== 1'b1 || earlier[p][0] !== 1'b1)
+          fail($sformatf("bench: port %0d STATUS %08h before the line reset, expected running and armed", p, earlier[p]));
+      end
+
+      line_reset_pulse(20 + t % 11, 0, phases[t]);
+      wait_line(20);
+      for (int p = 0; p < PORTS; p++) begin
+        reg_read(port_reg(p, R_FLAGS), flags);
+        reg_read(port_reg(p, R_MAP_ERROR), count);
+        status_read(p, status);
+        if (flags[1] || count[23:16] != long_count[p]) begin
+          long_seen[p]++;
+          long_text = {long_text, $sformatf(" port %0d at %0.2f ns (FLAGS %h, LONG %0d to %0d);", p, phases[t], flags[3:0],
+                                            long_count[p], count[23:16])};
+        end
+        if (status[2] || status[31:16] != earlier[p][31:16]) begin
+          arm_seen[p]++;
+          arm_text = {arm_text, $sformatf(" port %0d at %0.2f ns (STATUS %08h, %08h before);", p, phases[t], status, earlier[p])};
+        end
+        if (flags[1])
+          reg_write(port_reg(p, R_FLAGS), 32'h2);
+        long_count[p] = count[23:16];
+      end
+    end
+
+    // a STATUS read of port 3, not armed, stepped across the start of the line reset, which falls 0.1 to 0.6 ns
+    // before a line_clk edge
+    read_trials = 0;
+    read_seen = 0;
+    read_text = "";
+    for (real lead = 13.03; lead < 19.0; lead += 0.1) begin
+      realtime line_rise;
+      real line_period;
+      real fall;
+      real ahead;
+      strobe(3);
+      wait_line(40);
+      while (reg_lock)
+        @(negedge reg_clk);
+      reg_lock = 1'b1;
+      @(posedge line_clk);
+      line_rise = $realtime;
+      @(posedge line_clk);
+      line_period = $realtime - line_rise;
+      line_rise = $realtime;
+      do begin
+        @(negedge reg_clk);
+        fall = $realtime + REG_PERIOD + lead;
+        ahead = line_rise + line_period * $ceil((fall - line_rise) / line_period) - fall;
+      end while (!(ahead >= 0.1 && ahead <= 0.6));
+      fork
+        reg_handshake(1'b0, port_reg(3, R_STATUS), 32'h0, status);
+        begin
+          @(negedge reg_clk);
+          #(lead);
+          line_rst_n = 1'b0;
+          on_line_reset(0);
+          repeat (20) @(posedge line_clk);
+          #0.1;
+          line_rst_n = 1'b1;
+        end
+      join
+      reg_lock = 1'b0;
+      read_trials++;
+      if (status[2] || !status[0]) begin
+        read_seen++;
+        read_text = {read_text, $sformatf(" %0.2f ns (STATUS %08h);", lead, status)};
+      end
+      wait_line(20);
+    end
+
+    for (int p = 0; p < PORTS; p++)
+      note($sformatf("port %0d: %0d line resets, MAP_LONG after %0d, an arm or a swap after %0d", p, phases.size(),
+                     long_seen[p], arm_seen[p]));
+    note($sformatf("port 3: ARMED 1 in %0d of %0d STATUS reads meeting a line reset", read_seen, read_trials));
+    if (long_text != "")
+      fail($sformatf("line reset with no strobe set FLAGS.MAP_LONG or counted MAP_ERROR_COUNT.LONG, line_rst_n falling after a line_clk edge by:%s",
+                     long_text));
+    if (arm_text != "")
+      fail($sformatf("line reset left the swap armed or made a swap with no strobe, line_rst_n falling after a line_clk edge by:%s",
+                     arm_text));
+    if (read_text != "")
+      fail($sformatf("port 3, not armed, shows ARMED 1 or RUNNING 0 in a STATUS read meeting a line reset, read raised before line_rst_n fell by:%s",
+                     read_text));
+  endtask
+
+  // waits for a line_clk falling edge whose successor comes phase_ns to phase_ns + 0.35 after a rising reg_clk edge
+  task automatic line_edge_at(real phase_ns);
+    real next;
+    real offset;
+    do begin
+      @(negedge line_clk);
+      next = $realtime + LINE_PERIOD;
+      offset = next - REG_PERIOD / 2.0 - REG_PERIOD * $floor((next - REG_PERIOD / 2.0) / REG_PERIOD);
+    end while (!(offset >= phase_ns && offset < phase_ns + 0.35));
+  endtask
+
+  // two strobes arm the swap, LIT is cleared lead_ns after the first, then STATUS is read back to back
+  task automatic arm_trial(real phase_ns, int lead_ns, output int stopped_at, output logic [31:0] stopped_status);
+    realtime start;
+    logic [31:0] status;
+    logic [31:0] unused;
+    line_edge_at(phase_ns);
+    #0.1;
+    strobe(0);
+    @(negedge line_clk);
+    start = $realtime;
+    wait_line(80);
+    strobe(0);
+    #(start + lead_ns - $realtime);
+
+    while (reg_lock)
+      @(negedge reg_clk);
+    reg_lock = 1'b1;
+    reg_handshake(1'b1, port_reg(0, R_CTRL), 32'h2, unused);
+    ctrl_model[0] = 2'b10;
+    stopped_at = -1;
+    stopped_status = '0;
+    for (int reads = 0; reads < 12; reads++) begin
+      reg_handshake(1'b0, port_reg(0, R_STATUS), 32'h0, status);
+      if (!status[0] && stopped_at < 0) begin
+        stopped_at = reads;
+        stopped_status = status;
+      end
+      if (!status[0] && status[2])
+        stopped_status = status;
+      if (stopped_at >= 0 && reads > stopped_at)
+        break;
+    end
+    reg_lock = 1'b0;
+    ctrl_write(0, 1'b1, 1'b1);
+    wait_line(20);
+  endtask
+
+  task automatic test_arm_clear();
+    logic [27:0] map [$];
+    logic [31:0] status;
+    int index [$];
+    int crossings [$];
+    int hits;
+    int trials;
+    int stopped;
+    string first;
+    map = '{entry(2, 0, FULL, 1)};
+    setup_port(0, map, map, 1'b1);
+    hits = 0;
+    trials = 0;
+    first = "";
+
+    // coarse pass: which read is the first to see RUNNING 0, for writes from before to after the first codeword ends
+    for (int lead = 120; lead <= 380; lead += 10) begin
+      arm_trial(0.0, lead, stopped, status);
+      trials++;
+      index.push_back(stopped);
+      if (stopped < 0)
+        fail($sformatf("port 0 RUNNING still 1 after LIT was cleared %0d ns after the first strobe", lead));
+      else if (status[2]) begin
+        hits++;
+        if (first == "")
+          first = $sformatf("STATUS %08h, LIT cleared %0d ns after the first strobe", status, lead);
+      end
+    end
+    for (int i = 0; i + 1 < index.size(); i++)
+      if (index[i + 1] >= 0 && index[i + 1] < index[i])
+        crossings.push_back(120 + 10 * i);
+    if (crossings.size() == 0)
+      fail("bench: no STATUS read moved across the fall of RUNNING");
+
+    // fine pass: the reg_clk phase of the strobes stepped so that the read moves across the fall
+    foreach (crossings[c]) begin
+      int lead;
+      lead = crossings[c] + 10;
+      note($sformatf("port 0: a STATUS read meets the fall of RUNNING with LIT cleared %0d to %0d ns after the first strobe",
+                     crossings[c], lead));
+      for (real phase = 0.0; phase < REG_PERIOD; phase += 0.25) begin
+        arm_trial(phase, lead, stopped, status);
+        trials++;
+        if (stopped >= 0 && status[2]) begin
+          hits++;
+          if (first == "")
+            first = $sformatf("STATUS %08h, LIT cleared %0d ns after the first strobe, strobe %0.1f ns after a reg_clk edge",
+                              status, lead, phase);
+        end
+      end
+    end
+
+    note($sformatf("port 0: ARMED 1 with RUNNING 0 in %0d of %0d trials", hits, trials));
+    if (hits > 0)
+      fail($sformatf("port 0 STATUS shows ARMED 1 with RUNNING 0 in %0d of %0d trials, first %s", hits, trials, first));
+  endtask
+
+  task automatic test_added_all();
+    string names [] = '{"ingress_room", "reset_access", "reset_ready", "line_reset_arm", "arm_clear"};
+    foreach (names[i]) begin
+      if (i > 0) begin
+        reset_checker_state();
+        reset_all();
+      end
+      note($sformatf("test %s", names[i]));
+      test_added(names[i]);
+    end
+  endtask
+
   task automatic test_added(string name);
     case (name)
+      "ingress_room": test_ingress_room();
+      "reset_access": test_reset_access();
+      "reset_ready": test_reset_ready();
+      "line_reset_arm": test_line_reset_arm();
+      "arm_clear": test_arm_clear();
+      "added": test_added_all();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
