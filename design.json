@@ -46,7 +46,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=directed", "+test=short_sdus", "+test=dry_queue", "+test=swap",
                  "+test=lit", "+test=core_reset", "+test=line_reset", "+test=reg_reset", "+test=registers",
-                 "+test=stalls"]
+                 "+test=stalls", "+test=added"]
   },
   "spec": "doc/specification.rst",
   "model": "model/tcf_model.py",
