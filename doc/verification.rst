@@ -150,6 +150,22 @@ Test cases
        the kit's cell models, with scan_en changed only while the clocks are stopped.
        ``tests/scan/run.sh`` runs it.
      - TCF-CK-03
+   * - test=added (TC-15)
+     - Runs five tests in turn, each also selectable by its own name. ingress_room offers a
+       512-byte SDU after its profile's full header store (eight 8-byte SDUs) or full queue (128
+       words) has drained during 2,000 idle cycles, and expects 64 words in 64 cycles with
+       ing_ready high. reset_access raises a read of CTRL or ID or a write of SCRATCH 1 to 52 ns
+       (0.4 ns steps from 20 to 38 ns) before a core reset of 40 cycles. cfg_ack must not rise
+       during the reset, and the access returns or leaves the value from before the reset or, if
+       acknowledged after it, the reset value. reset_ready lets core_rst_n fall at fourteen phases
+       of core_clk during transfers, and ing_ready must be 0 at every edge of the reset, the first
+       included. line_reset_arm steps line_rst_n in 0.05 ns over the line_clk period on lit ports
+       with the swap armed and not armed, after odd and even numbers of strobes, and sweeps a
+       STATUS read of an unarmed port across the reset in 0.1 ns steps. No MAP_LONG, count, swap or
+       ARMED 1 may appear. arm_clear clears LIT with the swap armed at 10 ns steps around the end
+       of the first codeword, finds the STATUS read that meets the fall of RUNNING and steps the
+       strobe's reg_clk phase across it in 0.25 ns. No read may show ARMED 1 with RUNNING 0.
+     - TCF-IN-01, TCF-RS-01, TCF-RS-02, TCF-RS-04, TCF-RG-02, TCF-LT-01, TCF-MP-04
 
 Directed cases
 ==============
