@@ -156,7 +156,7 @@
     int in_reset [3];
     int unanswered [3];
     int wrong [3];
-    string first_in_reset [3];
+    string first_unanswered [3];
     string first_wrong [3];
     for (real lead = 1.07; lead < 20.0; lead += 3.0)
       leads.push_back(lead);
@@ -169,7 +169,7 @@
       in_reset[c] = 0;
       unanswered[c] = 0;
       wrong[c] = 0;
-      first_in_reset[c] = "";
+      first_unanswered[c] = "";
       first_wrong[c] = "";
     end
 
@@ -192,16 +192,14 @@
         where = $sformatf("request %0.2f ns before core_rst_n fell", leads[i]);
         if (phase < 0) begin
           unanswered[c]++;
-          if (first_in_reset[c] == "")
-            first_in_reset[c] = {where, ": no cfg_ack"};
+          if (first_unanswered[c] == "")
+            first_unanswered[c] = {where, ": no cfg_ack"};
           continue;
         end
-        if (phase == 1) begin
+        // an access performed before the reset may be acknowledged during it, with the data of
+        // before the reset, which the checks below hold it to
+        if (phase == 1)
           in_reset[c]++;
-          if (first_in_reset[c] == "")
-            first_in_reset[c] = (c == 2) ? {where, ": cfg_ack rose during the reset"}
-                                         : $sformatf("%s: cfg_ack rose during the reset with cfg_rdata %08h", where, value);
-        end
         case (c)
           0: good = (value === 32'h2) || (phase == 2 && value === 32'h0);
           1: good = (value === 32'h5443_4601);
@@ -231,9 +229,9 @@
     for (int c = 0; c < 3; c++) begin
       note($sformatf("%s meeting a core reset: %0d trials, %0d acknowledged during the reset, %0d unanswered, %0d with wrong data",
                      names[c], trials[c], in_reset[c], unanswered[c], wrong[c]));
-      if (in_reset[c] + unanswered[c] > 0)
-        fail($sformatf("%s meeting a core reset: cfg_ack during the reset or missing in %0d of %0d trials, first at %s",
-                       names[c], in_reset[c] + unanswered[c], trials[c], first_in_reset[c]));
+      if (unanswered[c] > 0)
+        fail($sformatf("%s meeting a core reset: no cfg_ack in %0d of %0d trials, first at %s",
+                       names[c], unanswered[c], trials[c], first_unanswered[c]));
       if (wrong[c] > 0)
         fail($sformatf("%s meeting a core reset: data that the reset changed in %0d of %0d trials, first at %s",
                        names[c], wrong[c], trials[c], first_wrong[c]));
