@@ -151,7 +151,7 @@ Test cases
        ``tests/scan/run.sh`` runs it.
      - TCF-CK-03
    * - test=added (TC-15)
-     - Runs five tests in turn, each also selectable by its own name. ingress_room offers a
+     - Runs six tests in turn, each also selectable by its own name. ingress_room offers a
        512-byte SDU after its profile's full header store (eight 8-byte SDUs) or full queue (128
        words) has drained during 2,000 idle cycles, and expects 64 words in 64 cycles with
        ing_ready high. reset_access raises a read of CTRL or ID or a write of SCRATCH 1 to 52 ns
@@ -165,7 +165,12 @@ Test cases
        ARMED 1 may appear. arm_clear clears LIT with the swap armed at 10 ns steps around the end
        of the first codeword, finds the STATUS read that meets the fall of RUNNING and steps the
        strobe's reg_clk phase across it in 0.25 ns. No read may show ARMED 1 with RUNNING 0.
-     - TCF-IN-01, TCF-RS-01, TCF-RS-02, TCF-RS-04, TCF-RG-02, TCF-LT-01, TCF-MP-04
+       reset_outputs lets line_rst_n fall at thirteen phases of line_clk while every port sends a
+       codeword, and reg_rst_n at thirteen phases of reg_clk while a read is acknowledged and
+       cfg_req is still high. enc_valid and cfg_ack must be 0 at every edge of their resets, the
+       first included. After each reset SCRATCH and ID read correctly and codewords start again,
+       and at the end whole SDUs cross every port.
+     - TCF-IN-01, TCF-RS-01, TCF-RS-02, TCF-RS-03, TCF-RS-04, TCF-RG-02, TCF-LT-01, TCF-MP-04
 
 Directed cases
 ==============

@@ -570,8 +570,167 @@
       fail($sformatf("port 0 STATUS shows ARMED 1 with RUNNING 0 in %0d of %0d trials, first %s", hits, trials, first));
   endtask
 
+  // enc_valid at every line_clk edge of a line reset and cfg_ack at every reg_clk edge of a reg
+  // reset, the first ones included
+  task automatic test_reset_outputs();
+    real line_phases [$];
+    real reg_phases [$];
+    int valid_high [PORTS];
+    int valid_first [PORTS];
+    int line_edges;
+    int ack_high;
+    int ack_first;
+    int reg_edges;
+    bit stop;
+    string text;
+    for (int i = 0; i < 13; i++) begin
+      line_phases.push_back(0.03 + 0.1 * i);
+      reg_phases.push_back(0.25 + 0.75 * i);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      logic [27:0] map [$];
+      map = '{entry(1, p, FULL, 1)};
+      setup_port(p, map, map, 1'b1);
+      valid_high[p] = 0;
+      valid_first[p] = 0;
+    end
+    line_edges = 0;
+    ack_high = 0;
+    ack_first = 0;
+    reg_edges = 0;
+    stop = 1'b0;
+
+    fork
+      begin
+        int since_fall;
+        since_fall = 0;
+        while (!stop) begin
+          @(posedge line_clk);
+          if (!line_rst_n) begin
+            line_edges++;
+            for (int p = 0; p < PORTS; p++)
+              if (enc_valid[p] !== 1'b0) begin
+                valid_high[p]++;
+                if (since_fall == 0)
+                  valid_first[p]++;
+              end
+            since_fall++;
+          end else
+            since_fall = 0;
+        end
+      end
+      begin
+        int since_fall;
+        since_fall = 0;
+        while (!stop) begin
+          @(posedge reg_clk);
+          if (!reg_rst_n) begin
+            reg_edges++;
+            if (cfg_ack !== 1'b0) begin
+              ack_high++;
+              if (since_fall == 0)
+                ack_first++;
+            end
+            since_fall++;
+          end else
+            since_fall = 0;
+        end
+      end
+      begin
+        // line resets inside an idle codeword on every port
+        foreach (line_phases[i]) begin
+          int started [PORTS];
+          for (int p = 0; p < PORTS; p++) begin
+            started[p] = cw_started[p] + 1;
+            strobe(p);
+          end
+          for (int p = 0; p < PORTS; p++)
+            wait_words(p, started[p], 24, 400);
+          @(posedge line_clk);
+          #(line_phases[i]);
+          for (int p = 0; p < PORTS; p++)
+            if (!(enc_valid[p] && enc_ready[p]))
+              fail($sformatf("bench: port %0d not offering a word when the line reset falls", p));
+          line_rst_n = 1'b0;
+          on_line_reset(0);
+          repeat (12) @(posedge line_clk);
+          #0.1;
+          line_rst_n = 1'b1;
+          wait_line(300);
+        end
+
+        // reg resets while a read of SCRATCH is acknowledged and cfg_req is still high
+        foreach (reg_phases[i]) begin
+          logic [31:0] value;
+          int count;
+          value = $urandom;
+          reg_write(12'h008, value);
+          while (reg_lock)
+            @(negedge reg_clk);
+          reg_lock = 1'b1;
+          @(negedge reg_clk);
+          cfg_we = 1'b0;
+          cfg_addr = 12'h008;
+          cfg_wdata = $urandom;
+          cfg_req = 1'b1;
+          count = 0;
+          do begin
+            @(negedge reg_clk);
+            count++;
+          end while (!cfg_ack && count < 200);
+          if (!cfg_ack)
+            fail("bench: no cfg_ack for the read of SCRATCH before the reg reset");
+          else if (cfg_rdata !== value)
+            fail($sformatf("read of SCRATCH before the reg reset returns %08h, %08h written", cfg_rdata, value));
+          @(posedge reg_clk);
+          #(reg_phases[i]);
+          if (!cfg_ack)
+            fail("bench: cfg_ack low when the reg reset falls");
+          reg_rst_n = 1'b0;
+
+          // the host lowers cfg_req during the reset, after its first edge
+          @(posedge reg_clk);
+          #1.0;
+          cfg_req = 1'b0;
+          repeat (5) @(posedge reg_clk);
+          #0.1;
+          reg_rst_n = 1'b1;
+          reg_lock = 1'b0;
+          reg_expect(12'h008, value, 32'hFFFF_FFFF, $sformatf("SCRATCH after a reg reset %0.2f ns after a reg_clk edge",
+                                                             reg_phases[i]));
+          reg_expect(12'h000, 32'h5443_4601, 32'hFFFF_FFFF, "ID after a reg reset");
+        end
+        stop = 1'b1;
+      end
+    join
+
+    note($sformatf("%0d line resets, %0d line_clk edges with line_rst_n low", line_phases.size(), line_edges));
+    note($sformatf("%0d reg resets, %0d reg_clk edges with reg_rst_n low", reg_phases.size(), reg_edges));
+    text = "";
+    for (int p = 0; p < PORTS; p++)
+      if (valid_high[p] > 0)
+        text = {text, $sformatf(" port %0d at %0d edges (%0d the first after the fall);", p, valid_high[p], valid_first[p])};
+    if (text != "")
+      fail($sformatf("enc_valid 1 at line_clk edges during a line reset:%s expected 0 at every edge", text));
+    if (ack_high > 0)
+      fail($sformatf("cfg_ack 1 at %0d reg_clk edges during a reg reset (%0d the first after the fall), expected 0 at every edge",
+                     ack_high, ack_first));
+
+    // the ports still carry whole sdus
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 4; i++)
+        void'(offer_random(p, p, $urandom_range(300, 1)));
+      strobe(p);
+    end
+    wait_drained(4'hF, 8 * FULL);
+    wait_quiet(4'hF, 300, 8 * FULL);
+    for (int p = 0; p < PORTS; p++)
+      check_counters(p);
+  endtask
+
   task automatic test_added_all();
-    string names [] = '{"ingress_room", "reset_access", "reset_ready", "line_reset_arm", "arm_clear"};
+    string names [] = '{"ingress_room", "reset_access", "reset_ready", "line_reset_arm", "arm_clear",
+                        "reset_outputs"};
     foreach (names[i]) begin
       if (i > 0) begin
         reset_checker_state();
@@ -589,6 +748,7 @@
       "reset_ready": test_reset_ready();
       "line_reset_arm": test_line_reset_arm();
       "arm_clear": test_arm_clear();
+      "reset_outputs": test_reset_outputs();
       "added": test_added_all();
       default: fail($sformatf("unknown test %s", name));
     endcase
