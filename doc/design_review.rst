@@ -329,8 +329,8 @@ found sound.
      - Consecutive entries, and a write and a read of one entry. Take one-word SDUs to one profile
        on edges 3 and 4. ENA3 is high from edge 2 to edge 3 and ENA4 from edge 3 to edge 4. ENA3
        falls after edge 3 while latch 3 is closed (hold as DR-25), so each GCLK pulses once, the
-       wrap from 7 to 0 included. An entry that is popped at builder edge m reaches write_free at
-       m+1 and can be written at m+3 at the earliest. During the pop, head_entry shows entry
+       wrap from 7 to 0 included. An entry that is popped at builder edge m shows in write_free at
+       once (DR-38) and can be written at m+2 at the earliest. During the pop, head_entry shows entry
        rp+1, so no entry is read in the cycle that writes it. In the line FIFO, the jump of
        write_slot from 5 to 0 (101 to 000) glitches the decode only while the latches are closed
        or CLK is low. A slot is read only after write_code has passed two line_clk stages (over
@@ -455,3 +455,66 @@ Findings from the bench
      - A queue that is still discarding holds the builder gate open (commit 4dfcdad). The rest of
        the cut frame leaves the queue as it arrives, and the unlit port keeps accepting.
      - test=line_reset, from commit e504f14
+
+Findings after release 1.2
+==========================
+
+Each of these faults was shown by a run on the RTL of release 1.2 and is mended in the RTL. The
+test named for each fails on that RTL and passes on the mended one (``runs/verify-6.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-38
+     - medium
+     - Eight 8-byte SDUs fill a profile's header store on an unlit port and then leave on the
+       line while the ingress is idle. A 512-byte SDU of that profile then takes 66 cycles, with
+       ing_ready low in two of them. ``write_free`` of the header store and of the queue was a
+       register on the ingress gate, computed from the builder's read pointer, and kept the full
+       value of the region's last edge.
+     - ``write_free`` is formed from both pointers as they stand (commit 19559c8). The read side
+       counts (``read_count``, ``level``) stay registered on the builder gate, because the builder
+       leaves its wait state and reads them four or more edges after the gate opens.
+     - test=ingress_room
+   * - DR-39
+     - high
+     - A read of CTRL that the core performs 20 to 38 ns before core_rst_n falls is acknowledged
+       during the reset with cfg_rdata 0, and a read of ID returns 0. The reset cleared
+       ``read_data`` and the acknowledge while reg_clk was still loading them, so the read data
+       crossing could change at the edge that loads it.
+     - ``read_data`` has no reset, and the request synchronizer has none either. A core reset
+       ends every access but one that is acknowledged, whose acknowledge and data stay until the
+       request falls (commit dec5ca2).
+     - test=reset_access
+   * - DR-40
+     - high
+     - ing_ready is 1 at the first core_clk edge after core_rst_n falls, so a word offered there
+       transfers and is dropped. enc_valid at a line reset and cfg_ack at a reg reset had the same
+       one-edge delay, since each was a register with a synchronous reset.
+     - Each of the three pins is its register ANDed with the inverse of its domain's synchronized
+       reset, which asserts asynchronously (commits 0ed28d9 and 58f40bb).
+     - test=reset_ready, test=reset_outputs
+   * - DR-41
+     - medium
+     - A line reset with the swap armed, falling in the last 0.6 ns or so before a line_clk edge,
+       sets FLAGS.MAP_LONG and counts it. The toggle cleared by the reset reached the map's compare
+       in two stages, and the mask (the port's copy of the synchronized line reset) came in three.
+       With the swap not armed, the same change armed it for one cycle.
+     - The toggle passes one more register before the compare, and the top synchronizer's output
+       masks strobes as well as the port's copy (commit 03a95dd). The mask comes a stage before
+       the cleared toggle and ends after it.
+     - test=line_reset_arm
+   * - DR-42
+     - low
+     - LIT is cleared as the builder ends the map's first codeword with the swap armed. For one
+       core_clk cycle STATUS shows RUNNING 0 with ARMED 1, since the arm was cleared from the
+       registered RUNNING.
+     - The arm is cleared at the edge at which RUNNING falls, from RUNNING's next value (commit
+       cb17ec4).
+     - test=arm_clear

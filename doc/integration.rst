@@ -302,7 +302,8 @@ Port budgets
 ============
 
 Budgets are input and output delays from the mean clock arrival at the block's registers. Every
-port of the four timed interfaces is registered at the boundary. The outside drives each input
+port of the four timed interfaces is registered at the boundary, and ing_ready, enc_valid and
+cfg_ack pass one AND gate with their domain's synchronized reset. The outside drives each input
 with a ``BUFx4_ASAP7_75t_R`` and loads each output with 3 fF. Every minimum delay is 0.
 
 .. list-table:: Mode func (scan_en 0)
@@ -382,8 +383,9 @@ is in reset. The resets may be released in any order, and each may be applied al
      - All core_clk state. Queues and header stores are empty, the builder is idle, every port is
        unlit, CTRL and FLAGS take their reset values, counters are 0 and bank 0 is active.
      - ``ing{p}_ready`` is 0 until the port can accept. The line side holds the FIFO read side
-       empty and ``enc{p}_valid`` low. A register request is not acknowledged during the reset
-       and is performed after it, on the reset values.
+       empty and ``enc{p}_valid`` low. An access already performed is acknowledged as usual,
+       during the reset too, with the data read before it. Any other request is not acknowledged
+       during the reset and is performed after it, on the reset values.
    * - line_rst_n
      - The FIFO read side and the line output, and through a synchronizer the FIFO write side and
        the builder. The swap arm is cleared and strobes are ignored.
@@ -417,10 +419,8 @@ frame, and after the first payload word of the previous frame. The block swaps m
 map end after the strobe. A strobe that arrives while the port is not running, or during a core or
 line reset, is ignored.
 
-The end of a line reset is seen at two points. The line output takes strobes once its own
-synchronizer has released, and the map takes them once the port's copy of the synchronized line
-reset falls, one core_clk cycle after the top synchronizer. A strobe within three line_clk cycles
-and one core_clk cycle (4.7 ns) after line_rst_n rises may therefore be lost, and a later one is
+The line output takes strobes once its own line reset synchronizer has released. A strobe within
+three line_clk cycles (3.9 ns) after line_rst_n rises may therefore be lost, and a later one is
 counted. An encoder that sends its first strobe after a line reset should leave at least that
 long.
 

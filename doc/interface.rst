@@ -104,7 +104,8 @@ Ingress
      - out
      - 1
      - core_clk
-     - The port can take a word. Registered.
+     - The port can take a word. A register, held at 0 while the synchronized core reset is
+       asserted.
 
 .. list-table:: Sideband
    :header-rows: 1
@@ -124,8 +125,9 @@ Ingress
      - Written into every header of the SDU, 0 to 0xFFFE. 0xFFFF is reserved for idle frames.
 
 A word transfers in a cycle in which ing_valid and ing_ready are both 1. The source holds valid,
-data and side stable until the word transfers. ing_ready is a register, and the source must allow
-it to fall in any cycle.
+data and side stable until the word transfers. ing_ready comes from a register and is 0 at every
+edge at which the core reset is asserted, the first included. The source must allow it to fall in
+any cycle.
 An SDU of L bytes has ceil(L/8) words. Its first word carries the sideband, and the word after its
 last word starts the next SDU. The unused bytes of the last word are ignored. After a core reset the
 block takes the next word as the first word of an SDU, so the source starts again with the first
@@ -167,7 +169,7 @@ Encoder
      - out
      - 1
      - line_clk
-     - A word is offered. Registered.
+     - A word is offered. A register, held at 0 while the synchronized line reset is asserted.
    * - ``enc{p}_first``
      - out
      - 1
@@ -263,7 +265,7 @@ Register port
      - out
      - 1
      - reg_clk
-     - Access done. Registered.
+     - Access done. A register, held at 0 while the synchronized reg reset is asserted.
    * - ``cfg_rdata``
      - out
      - 32
@@ -700,8 +702,8 @@ Requests that meet
    * - Strobe while the port is not running
      - Ignored. It arms nothing and sets no flag.
    * - Strobe during a core or line reset
-     - Ignored. A strobe within three line_clk cycles and one core_clk cycle after line_rst_n
-       rises may also be lost, and a later one is counted.
+     - Ignored, and the reset's clear of the strobe toggle counts as no strobe. A strobe within
+       three line_clk cycles after line_rst_n rises may also be lost, and a later one is counted.
    * - Strobe while the swap is still armed
      - Sets FLAGS.MAP_LONG, counts in MAP_ERROR_COUNT.LONG, and the arm stays set once.
    * - Strobe seen in the cycle in which the swap uses up the arm
@@ -723,14 +725,21 @@ Requests that meet
      - Accepted as usual, on an unlit port too. Words of a partly sent SDU are discarded as they
        arrive, during the reset and after it, so they never fill the queue.
    * - Encoder port during a core or line reset
-     - enc_valid falls at the first line_clk edge after line_rst_n falls. After core_rst_n falls,
-       words already in the line FIFO are offered as usual until the FIFO's clear flag has
-       crossed, and enc_valid falls within 3 core_clk and 4 line_clk cycles. Either reset can
-       therefore cut a codeword before its last word. After the reset the first word offered is
+     - enc_valid falls as soon as line_rst_n falls. After core_rst_n falls, words already in the
+       line FIFO are offered as usual until the FIFO's clear flag has crossed, and enc_valid falls
+       within 3 core_clk and 4 line_clk cycles. Either reset can therefore cut a codeword before
+       its last word. After the reset the first word offered is
        the first word of a codeword.
-   * - Register access during a core reset
-     - Not acknowledged. A request pending during the reset is performed after the reset ends,
-       on the reset values.
+   * - Register access and a core reset
+     - An access that the core performed before the reset keeps its acknowledge until cfg_req
+       falls, during the reset too. cfg_ack then rises as usual, possibly during the reset, with
+       the cfg_rdata read before the reset, and the access is not performed again. The reset
+       clears what such a write set. An access not yet performed when the reset starts, or
+       requested during it, is not acknowledged during the reset. It is performed once the reset
+       ends, on the reset values, and acknowledged as usual. A MAP access that the reset cuts short
+       may already have reached the SRAM and is performed again. Whether an access requested
+       shortly before the reset is performed before or after it is free, and cfg_rdata never shows
+       data that the reset changed.
    * - Register access during a line reset
      - Performed as usual. STATUS shows RUNNING as before and ARMED 0.
    * - Register access during a reg reset

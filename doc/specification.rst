@@ -231,11 +231,13 @@ reset. A strobe is counted only if it arrives after these end. A strobe seen whi
 unlit is therefore lost, and a port that is lit starts at the first strobe that arrives after
 RUNNING has risen.
 
-The end of a line reset is seen at two points. The line output ignores the strobe until the line
-reset synchronizer has released, and the map holds the arm clear until the port's copy of the
-synchronized line reset falls, which comes one core_clk cycle after the top synchronizer's output.
-A strobe within three line_clk cycles and one core_clk cycle (4.7 ns) after line_rst_n rises may
-therefore be lost, and a later one is counted.
+A line reset clears the strobe toggle, and that change must not count as a strobe. The map masks
+strobes from the top synchronizer's output, which carries the line reset into core_clk in two
+stages, and the toggle reaches the map's compare through three (the two-stage synchronizer and one
+register). The mask therefore comes at least a stage before the cleared toggle, and the port's copy
+of the synchronized line reset holds it until the change has passed. The line output ignores the
+strobe until the line reset synchronizer has released, so a strobe within three line_clk cycles
+(3.9 ns) after line_rst_n rises may be lost, and a later one is counted.
 
 .. list-table:: Strobe lead (planned latencies)
    :header-rows: 1
@@ -245,8 +247,8 @@ therefore be lost, and a later one is counted.
      - Time
    * - Strobe capture and toggle register in the line output
      - 1 line_clk cycle
-   * - Toggle synchronizer into core_clk
-     - 2 to 3 core_clk cycles
+   * - Toggle synchronizer and compare register in core_clk
+     - 3 to 4 core_clk cycles
    * - Arm, swap and read of entry 0
      - about 4 core_clk cycles
    * - Builder and alignment window to the first FIFO write
@@ -256,7 +258,7 @@ therefore be lost, and a later one is counted.
    * - Write pointer crossing and encoder port register
      - 4 line_clk cycles
    * - Total
-     - about 18 line_clk cycles
+     - about 19 line_clk cycles
    * - Minimum lead
      - 64 line_clk cycles (92.6 core_clk cycles)
 
@@ -310,9 +312,10 @@ logic behind it is in reset.
 
 The line reset reaches core_clk through one synchronizer at the top, and each port registers its
 output once more on the ungated branch. This port copy drives the port's queue flushes, map,
-builder, alignment window, line FIFO write side and builder gate enable, so the top synchronizer
-has four loads. On the core side a line reset therefore starts and ends one core_clk cycle later
-than the synchronizer's output.
+builder, alignment window, line FIFO write side and builder gate enable. The top synchronizer
+drives the four port copies and the four maps' strobe masks. On the core side a line reset
+therefore starts and ends one core_clk cycle later than the synchronizer's output, except for the
+strobe mask, which starts with it.
 
 .. list-table::
    :header-rows: 1
@@ -857,8 +860,9 @@ the typical-only macros.
 Port budgets
 ------------
 
-Every port of the four timed interfaces is registered at the boundary. Budgets are input and
-output delays from the mean clock arrival at the block's registers. Inputs are driven by
+Every port of the four timed interfaces is registered at the boundary. ing_ready, enc_valid and
+cfg_ack are also held at 0 by their domain's synchronized reset through one AND gate, so that they
+fall at the first edge of a reset. Budgets are input and output delays from the mean clock arrival at the block's registers. Inputs are driven by
 ``BUFx4_ASAP7_75t_R`` and outputs load 3 fF. The time left inside is the period less the budget and
 the setup uncertainty.
 
@@ -887,8 +891,8 @@ the setup uncertainty.
      - 5 ns
      - 4.7 ns
 
-With a register at each pin, the inside path is a wire and a buffer or two, which leaves at least
-300 ps of slack at SS with variation.
+With a register at each pin, the inside path is a wire, a buffer or two and at most one gate,
+which leaves at least 300 ps of slack at SS with variation.
 
 core_clk paths
 --------------
@@ -1152,7 +1156,7 @@ RTL freeze
 
 The RTL was frozen at commit 66b6a46 for the routed layout of final-1. A later change to the RTL
 needs a reason from a report, a review finding or a failing test, and is recorded in Reghin-TCF
-design review. Two commits have changed it since.
+design review. Eight commits have changed it since.
 
 .. list-table::
    :header-rows: 1
@@ -1176,6 +1180,27 @@ design review. Two commits have changed it since.
      - Release 1.1: 30.9 mW of logic power on the workload run against 25.0 mW; the header store
        entries and the FIFO storage drew 4.7 mW of clock power while loading in under 2% of
        cycles (power-1)
+   * - 19559c8
+     - The free counts of the header stores and profile queues are formed from both pointers as
+       they stand (DR-38)
+     - ing_ready fell for two cycles at an SDU into a store that was full when the ingress region
+       last ran (test=ingress_room)
+   * - dec5ca2
+     - The register block's read data and request synchronizer have no reset, and a core reset
+       keeps an acknowledged access until its request falls (DR-39)
+     - A read performed just before a core reset was acknowledged during it with data that the
+       reset cleared (test=reset_access)
+   * - 0ed28d9, 58f40bb
+     - ing_ready, enc_valid and cfg_ack are held at 0 by their domain's synchronized reset (DR-40)
+     - ing_ready was 1 at the first core_clk edge of a core reset, and a word offered there was
+       lost (test=reset_ready, test=reset_outputs)
+   * - 03a95dd
+     - The frame toggle passes one more register, and the synchronized line reset masks strobes
+       from its first cycle (DR-41)
+     - A line reset with the swap armed set FLAGS.MAP_LONG with no strobe (test=line_reset_arm)
+   * - cb17ec4
+     - The swap arm is cleared at the edge at which RUNNING falls (DR-42)
+     - STATUS showed ARMED 1 with RUNNING 0 for one cycle (test=arm_clear)
 
 Requirements
 ============

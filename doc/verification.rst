@@ -155,9 +155,10 @@ Test cases
        512-byte SDU after its profile's full header store (eight 8-byte SDUs) or full queue (128
        words) has drained during 2,000 idle cycles, and expects 64 words in 64 cycles with
        ing_ready high. reset_access raises a read of CTRL or ID or a write of SCRATCH 1 to 52 ns
-       (0.4 ns steps from 20 to 38 ns) before a core reset of 40 cycles. cfg_ack must not rise
-       during the reset, and the access returns or leaves the value from before the reset or, if
-       acknowledged after it, the reset value. reset_ready lets core_rst_n fall at fourteen phases
+       (0.4 ns steps from 20 to 38 ns) before a core reset of 40 cycles. Every access must be
+       acknowledged. An access acknowledged before or during the reset must return or leave the
+       value from before the reset, and one acknowledged after it the value from before or the
+       reset value. ID must always read 0x54434601. reset_ready lets core_rst_n fall at fourteen phases
        of core_clk during transfers, and ing_ready must be 0 at every edge of the reset, the first
        included. line_reset_arm steps line_rst_n in 0.05 ns over the line_clk period on lit ports
        with the swap armed and not armed, after odd and even numbers of strobes, and sweeps a
@@ -428,7 +429,7 @@ copies swapped, every run failed except the directed run, which reads no counter
 cleared by the port's line reset every run passed, because no run read a counter during a line
 reset. The line_reset run now holds a line reset while it reads the three counters of every port,
 and with that fault it fails with 8 errors. With the copies' reset removed every run still passes. A
-synchronized core reset is high for at least two core_clk edges and no access is acknowledged during
+synchronized core reset is high for at least two core_clk edges and no access is performed during
 it, so the copy is zero before any read can see it, and the fault changes no port behaviour.
 
 Local clock gates
@@ -518,7 +519,7 @@ Requirement coverage
    * - Requirement
      - Covered by
    * - TCF-IN-01
-     - TC-01, TC-03
+     - TC-01, TC-03, TC-15
    * - TCF-IN-02
      - TC-02, TC-10
    * - TCF-IN-03
@@ -536,7 +537,7 @@ Requirement coverage
    * - TCF-MP-03
      - TC-05, TC-06
    * - TCF-MP-04
-     - TC-05
+     - TC-05, TC-15
    * - TCF-MP-05
      - TC-05, TC-06
    * - TCF-LN-01
@@ -546,19 +547,19 @@ Requirement coverage
    * - TCF-LN-03
      - TC-05
    * - TCF-LT-01
-     - TC-06
+     - TC-06, TC-15
    * - TCF-RS-01
-     - TC-07, TC-12
+     - TC-07, TC-12, TC-15
    * - TCF-RS-02
-     - TC-08, TC-12
+     - TC-08, TC-12, TC-15
    * - TCF-RS-03
-     - TC-09
+     - TC-09, TC-15
    * - TCF-RS-04
-     - TC-07, TC-08, TC-09
+     - TC-07, TC-08, TC-09, TC-15
    * - TCF-RS-05
      - TC-13
    * - TCF-RG-01, TCF-RG-02
-     - TC-10
+     - TC-10, TC-15
    * - TCF-PT-01
      - TC-01
    * - TCF-CK-01
