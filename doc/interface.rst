@@ -693,7 +693,8 @@ Requests that meet
    * - LIT cleared and set again before the codeword ends
      - RUNNING stays 1 and nothing changes.
    * - LIT cleared while the builder waits at a map end
-     - RUNNING falls at once.
+     - RUNNING falls as soon as the steps that the walk has decided are written to the line FIFO,
+       at once if they already are.
    * - LIT cleared in the cycle in which the armed swap is made
      - The order is free. The swap may or may not be made, and RUNNING falls at once or at the end
        of the first codeword of the new map. STATUS shows which.

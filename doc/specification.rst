@@ -289,9 +289,9 @@ Lit flag
 CTRL.LIT is the host's request to run a port, and STATUS.RUNNING is the effective flag. RUNNING
 rises at once when LIT is set, since the builder is idle then. It falls only at a codeword
 boundary, after the last word of the codeword that the walk is building has been written to the
-line FIFO, or at once when the builder waits at a map end. Because the walk runs ahead, that
-codeword may follow the one on the line. A clear of LIT that is undone before the boundary has no
-effect. When RUNNING falls, the arm is cleared and the entry position is forgotten. Queued frames
+line FIFO, or, when the walk waits at a map end, once the steps it has decided are written to the
+line FIFO. Because the walk runs ahead, that codeword may follow the one on the line. A clear of LIT
+that is undone before the boundary has no effect. When RUNNING falls, the arm is cleared and the entry position is forgotten. Queued frames
 stay, and a partly sent frame continues later with a fresh header. A port lit again starts at the
 next armed swap, from a strobe that arrives after RUNNING has risen.
 
