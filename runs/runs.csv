@@ -76,3 +76,4 @@ eco-13,b15109c,ECO on final-6 at 30cda86 (copy of the build),,156.0 x 179.0,,+30
 eco-14,b15109c,ECO on final-6 at b898000 (copy of the build),,156.0 x 179.0,,+30.3,,+5.0,0,98,,55 marker nets lost their wires and were routed again on incremental guides: 267 100 then 98 to the 30th pass; stopped before the third run
 eco-15,b15109c,ECO on final-6 at 67d3304 (copy of the build),,156.0 x 179.0,,+30.3,,+5.0,0,98,,retry after DRT-1231 on guides of a whole global route: 247 116 110 then 98; stopped during the rip-up
 eco-16,b15109c,ECO and gate ECO on final-6 at 2911ef6 (copy of the build),,156.0 x 179.0,,+31.1,,+5.4,0,0,,ECO stage as final-6 with its 98 markers counted in eco_route_markers.txt; gate ECO plan as gate-eco-2 and its router ended with none (63 43 40 2 0); views and sign-off not run
+verify-6,873fde7,added tests on release 1.2 RTL and the mended RTL; function checks on 63a9bfa,,,,,,,,,,each of the six added tests fails on release 1.2 RTL and passes on the mended RTL; bench 18 of 18; coverage 99.3% and 98.4%; mutants 30 of 30 and 18 of 20 with survivors 92 105 (runs/verify-6.rst)
