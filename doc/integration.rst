@@ -5,14 +5,14 @@ Reghin-TCF integration notes
 ``reghin_tcf`` is a hard block of the line-card chip. It frames four 50G-PON downstream ports
 between the queue manager on its west edge and the four encoders on its east edge, and carries the
 upstream receiver's 272-bit bus from its south edge to its north edge. Its ports and registers are
-given in Reghin-TCF interface, and its behaviour in Reghin-TCF specification. Release v1.2 is
+given in Reghin-TCF interface, and its behaviour in Reghin-TCF specification. Release v1.3 is
 signed off. The open items stand in the README, and every figure below names the run that made it.
 
-The released layout is the gate ECO's database of run final-6 (release v1.2), whose ``make
-signoff`` made and load-checked its views. The power figures below are final-6's. The port slack
+The released layout is the gate ECO's database of run final-7 (release v1.3), whose ``make
+signoff`` made and load-checked its views. The power figures below are final-7's. The port slack
 comparison, the clock arrivals, the clock tree figures and the scan chain lengths below are those
-of run final-3 (release v1.1, views-2), since they were not made again for final-6; final-6's own
-trunk report is in the README. Figures of the earlier layouts of final-1 and final-2 are named as
+of run final-3 (release v1.1, views-2), since they were not made again for final-6 or final-7;
+final-7's own trunk report is in the README. Figures of the earlier layouts of final-1 and final-2 are named as
 such.
 
 Views
@@ -556,58 +556,58 @@ Pins
 Power
 =====
 
-The figures below are those of the released layout (release v1.2) at TT, with the TT parasitics
+The figures below are those of the released layout (release v1.3) at TT, with the TT parasitics
 and the activity of the testbench's workload run (test=workload), in which all four ports carry
-traffic for 17.83 us. Sign-off computed the power of every instance (signoff-9, the sign-off step
-of ``make signoff`` on final-6), and run power-2 (``make power-report``) grouped it. The activity
+traffic for 17.83 us. Sign-off computed the power of every instance (signoff-13, the sign-off step
+of ``make signoff`` on final-7), and run power-3 (``make power-report``) grouped it. The activity
 comes from a simulation without cell delays, so glitch power is left out. In this run the builder
 regions were open 72 to 93% of the time and the ingress regions 53 to 60%, so a port with less
 traffic draws less clock power. The header store entries and line FIFO slot halves have local
 clock gates that open only when they are written.
 
-.. list-table:: Power of release v1.2, workload run, TT
+.. list-table:: Power of release v1.3, workload run, TT
    :header-rows: 1
    :widths: 46 18 18 18
 
    * - Part
      - mW
      - Share of logic
-     - Release v1.1, mW
+     - Release v1.2, mW
    * - Clock trunk, multiplexers, regional and local gates, tree buffers
+     - 9.62
+     - 40%
      - 9.97
-     - 41%
-     - 11.8
    * - Registers
-     - 9.66
+     - 9.48
      - 39%
-     - 14.0
+     - 9.66
    * - Combinational logic
+     - 1.61
+     - 7%
      - 1.56
-     - 6%
-     - 1.7
    * - Hold, repair and port buffers
+     - 3.44
+     - 14%
      - 3.27
-     - 13%
-     - 3.4
    * - Logic
-     - 24.46
+     - 24.15
      - 100%
-     - 30.9
+     - 24.46
    * - Macros, at the specification's figures (16 x 2.0 mW and 8 x 0.3 mW)
      - 34.40
      -
-     - 34.4
+     - 34.40
    * - Block, for the chip's power budget
-     - 58.86
+     - 58.55
      -
-     - 65.3
+     - 58.86
 
-The chip's budget and grid should carry 58.9 mW for the block (84 mA at 0.7 V), the logic's
-24.5 mW with each SRAM at the specification's figure. Sign-off counts more. It adds the
+The chip's budget and grid should carry 58.6 mW for the block (84 mA at 0.7 V), the logic's
+24.2 mW with each SRAM at the specification's figure. Sign-off counts more. It adds the
 specification's figures to the power that the kit's SRAM models give themselves, 4.1 to 4.7 mW for
-each 128x64 and 3.2 mW for each 64x28 (95.3 mW in all), so the macros count 129.7 of its 154.2 mW.
-Sign-off's static drop analysis of the released layout (2.47% on VDD and 2.70% on VSS, signoff-10)
-carries those 154.2 mW, so it is conservative by the models' 95.3 mW. The SRAM models are typical
+each 128x64 and 3.2 mW for each 64x28 (94.0 mW in all in final-7), so the macros count 128.4 of its
+152.5 mW. Sign-off's static drop analysis of the released layout (2.47% on VDD and 2.70% on VSS,
+signoff-13) carries those 152.5 mW, so it is conservative by the models' 94.0 mW. The SRAM models are typical
 only, so every macro figure is an estimate.
 
 Supplies

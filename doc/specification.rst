@@ -698,23 +698,26 @@ within 4 um of their stripes. The farthest move was 88.7 um, on port 0.
 Results of routing
 ------------------
 
-Run final-6 is the release run of release v1.2: ``make signoff`` from a clean checkout of commit
-1c09ce8, RTL of b15109c with the local clock gates (`RTL freeze`_). Its gate ECO's database is
-release v1.2, and the README gives its sign-off result. Run final-3 (RTL of commit 3a4de35, flow
+Run final-7 is the release run of release v1.3: ``make signoff`` from a clean checkout of commit
+873fde7, with the RTL mended after release v1.2 (`RTL freeze`_). Its gate ECO's database is
+release v1.3, and the README gives its sign-off result. Run final-6 (commit 1c09ce8, RTL of
+b15109c with the local clock gates) was the release run of release v1.2. Run final-3 (RTL of commit 3a4de35, flow
 of commit 184e851) was the release run of release v1.1, whose layout is its ECO stage's database. Timing is at SS and FF with the extracted parasitics and the flow's constraints.
 final-2 (flow of commit 69ba5d1, release v1.0, not signed off) and final-1 (RTL of 66b6a46, flow
 of 9ebcfde) are the runs before it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 16 15 15 15 15
 
    * - Figure
      - final-1
      - final-2
      - final-3
      - final-6
+     - final-7
    * - Global route overflow
+     - none
      - none
      - none
      - none
@@ -724,41 +727,49 @@ of 9ebcfde) are the runs before it.
      - 321, 308, 285, 310
      - 327, 316, 288, 295
      - not read
+     - not read
    * - Detailed route markers
      - 27, all Rect Only on M5 of the trunk nets
      - none, after seven passes
      - none, after eight passes
      - none, after seven passes; the ECO stage left 98, which the gate ECO's router cleared
+     - none, after seven passes and after the ECO stage
    * - core_clk worst setup slack
      - -170.5 ps, 16 endpoints, TNS -1.33 ns
      - +40.2 ps
      - +35.3 ps
      - +31.1 ps
+     - +30.0 ps
    * - Worst hold slack, before the ECO stage
      - -5.1 ps at scan_in[9]
      - -7.2 ps at scan_in[13]
      - -5.5 ps at scan_in[13]
      - -11.4 ps at scan_in[12]
+     - -0.2 ps
    * - Hold buffers
      - 13,697
      - 3,840
      - 4,149
      - 4,141
+     - 4,650
    * - Cell area and utilization
      - 16,941 um2, 61%
      - 16,386 um2, 59%
      - 16,414 um2, 59%
      - 15,574 um2, 56%
+     - 15,512 um2, 56%
    * - SLVT share of cells, at most 35%
      - 6.5%
      - 7.7%, 6,049 of 78,585 (eco-9)
      - 7.7%, 6,102 of 78,910 (eco-10)
      - 7.1%, 4,931 of 69,019 (gate-eco-2)
+     - 8.7%, 6,014 of 69,276 (gate-eco-3)
    * - Core height over width, 1.0 to 1.3
      - 1.148
      - 1.148 (eco-9)
      - 1.148 (eco-10), die 1.146
      - 1.148 (gate-eco-2), die 1.146
+     - 1.148 (gate-eco-3), die 1.146
 
 The counters' read copies (`RTL freeze`_) and a placement hook that takes each port's register
 logic with its registers removed final-1's setup miss. The trunk's non-default rule now gives M6
@@ -806,8 +817,8 @@ The logic's power comes from the workload run. Sign-off adds these figures to th
 kit's SRAM models give themselves (4.1 to 4.7 mW for each 128x64 and 3.2 mW for each 64x28, 95.3 mW
 in all in release v1.1), so in its power and drop analysis the macros count 129.7 of release v1.1's
 160.6 mW. The chip's power budget should take the logic's power with the figures of this table,
-58.9 mW for release v1.2 (24.5 mW of logic and 34.4 mW of macros, of 154.2 mW as sign-off counts
-it; release v1.1: 65.3 mW, 30.9 mW of logic), and the drop analysis is conservative by the
+58.6 mW for release v1.3 (24.2 mW of logic and 34.4 mW of macros, of 152.5 mW as sign-off counts
+it; release v1.2: 58.9 mW; release v1.1: 65.3 mW, 30.9 mW of logic), and the drop analysis is conservative by the
 models' 95.3 mW. The queue SRAMs draw most of each stripe's current through
 the channels beside them, where the local drop was estimated at 4 to 5 mV of the 21 mV.
 
@@ -891,8 +902,9 @@ the setup uncertainty.
      - 5 ns
      - 4.7 ns
 
-With a register at each pin, the inside path is a wire, a buffer or two and at most one gate,
-which leaves at least 300 ps of slack at SS with variation.
+With a register at each pin, the inside path is a wire, a buffer or two and at most one gate. On
+the layout of final-7 the tightest output is ing1_ready, whose path from the core reset
+synchronizer keeps 130 ps of setup slack at SS with variation.
 
 core_clk paths
 --------------

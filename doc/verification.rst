@@ -355,14 +355,15 @@ seeds. With the fault moved to ports 1, 2 and 3, the line_reset run failed under
 the five seeds.
 
 The draw depends on the RTL, so a mutant number of release 1.1 does not name the same change now.
-Two control mutants survive in run ci-6, as in run verify-5. Mutant 92 is the same change as
-release 1.1's survivor 92, and mutant 104 is release 1.1's survivor 103. The other two survivors of
+Two control mutants survive in runs verify-6 and signoff-14 on the RTL of release 1.3, the same
+changes as in runs ci-6 and verify-5. Mutant 92 is the same change as release 1.1's survivor 92,
+and mutant 105 (104 in ci-6 and verify-5) is release 1.1's survivor 103. The other two survivors of
 release 1.1, the inverted clock of port 3's builder gate (13) and the LOAD case of the builder walk
 (109), are not among the survivors of this draw. No survivor lies in the local gate code. In run
 verify-5 two mutants fell on the header store gates, an enable stuck at 0 (9) and an inverted entry
 decode of an enable (101), and test=short_sdus caught both. None fell on a line FIFO gate.
 
-.. list-table:: Mutants that survive in run ci-6
+.. list-table:: Mutants that survive in run signoff-14
    :header-rows: 1
    :widths: 10 40 50
 
@@ -378,7 +379,7 @@ decode of an enable (101), and test=short_sdus caught both. None fell on a line 
        before the read side resumes. The port traces of all eleven runs match the RTL's cycle for
        cycle. The lost cycle of margin between pointer and acknowledge matters only for
        metastability, which the simulation does not model.
-   * - 104
+   * - 105
      - Compare ``SLOT_BITS'(s) < write_slot_seen`` of slot_filled stuck at 1 in port 3's line
        FIFO.
      - A stale last flag in slot 0 may release a codeword's first word before its last word is
@@ -503,11 +504,11 @@ The cases of Reghin-TCF design review, Local clock gates, are covered as follows
      - Synthesis of the flow (184 clock gates, no memory cell), sign-off crossings on that
        netlist, line FIFO unit bench, four-state reset check
 
-On the current RTL the eleven bench runs, the unit bench and the four-state check passed in run
-ci-6. In run verify-5 the flow's synthesis gave 184 clock gates (128, 48 and the 8 regional gates)
-and no memory cell, and sign-off crossings passed on that netlist. Sign-off slack, the netlist runs
-and the scan shift simulation of the new layout are run by ``make signoff`` in release run final-4,
-and have no result yet.
+On the RTL of release 1.2 the eleven bench runs, the unit bench and the four-state check passed in
+run ci-6. In run verify-5 the flow's synthesis gave 184 clock gates (128, 48 and the 8 regional
+gates) and no memory cell, and sign-off crossings passed on that netlist. Sign-off slack, the
+netlist runs and the scan shift simulation of the layouts with the local gates passed in the
+release runs final-6 and final-7, whose results the README gives.
 
 Requirement coverage
 ====================

@@ -77,3 +77,13 @@ eco-14,b15109c,ECO on final-6 at b898000 (copy of the build),,156.0 x 179.0,,+30
 eco-15,b15109c,ECO on final-6 at 67d3304 (copy of the build),,156.0 x 179.0,,+30.3,,+5.0,0,98,,retry after DRT-1231 on guides of a whole global route: 247 116 110 then 98; stopped during the rip-up
 eco-16,b15109c,ECO and gate ECO on final-6 at 2911ef6 (copy of the build),,156.0 x 179.0,,+31.1,,+5.4,0,0,,ECO stage as final-6 with its 98 markers counted in eco_route_markers.txt; gate ECO plan as gate-eco-2 and its router ended with none (63 43 40 2 0); views and sign-off not run
 verify-6,873fde7,added tests on release 1.2 RTL and the mended RTL; function checks on 63a9bfa,,,,,,,,,,each of the six added tests fails on release 1.2 RTL and passes on the mended RTL; bench 18 of 18; coverage 99.3% and 98.4%; mutants 30 of 30 and 18 of 20 with survivors 92 105 (runs/verify-6.rst)
+place-4,b15109c,synthesis and placement at 81f4735 with NUM_CORES 4 and make placed-timing,,156.0 x 179.0,,-33.6,-0.37,,,,,the RTL of release 1.2 on the new machine before the mended RTL: placement in about 20 minutes; core_clk -33.6 ps on ideal clocks at a builder frame_units register
+final-7-place,873fde7,synthesis and placement,61341,156.0 x 179.0,53,-66.4,-1.31,,,,14786,release run final-7 in a clean clone of 873fde7 with NUM_CORES 12: synthesis 13275 um2; make placed-timing on ideal clocks -66.4 ps from the core reset synchronizer through eight BUFx2 placement buffers to counter resets
+final-7-cts,873fde7,tree stage,,156.0 x 179.0,,+45.0,,+10.0,,,,local gates to 40 ps at SS on the estimate in three rounds: worst 86.4 to 40.4 ps; 176 gates became 286 (110 split); 4400 hold buffers
+final-7-grt,873fde7,global route,,156.0 x 179.0,56,+45.0,,+10.0,0,,15512,no overflow; 247 hold buffers
+drt-7,873fde7,detailed route,,156.0 x 179.0,56,,,,0,0,,final-7: no marker after seven passes in 19 min 35 s (24244 3602 2462 127 8 1 0 violations by pass)
+eco-17,873fde7,ECO on final-7,,156.0 x 179.0,,+30.0,0.00,+5.0,0,0,,hold -0.2 to +5.0 ps; 6 new or resized cells and 11 nets; no DRT-1231; router 102 6 2 0; eco_route_markers.txt 0
+gate-eco-3,873fde7,gate ECO on eco-17,,156.0 x 179.0,,+30.0,,+5.0,0,0,,plan at TT: worst 44.5 ps against 50 ps; no gate changed and no marker left so eco-17's layout was written unchanged
+trunk-6,873fde7,trunk report on gate-eco-3,,156.0 x 179.0,,,,,,,,336.2 ps insertion and 52.0 ps skew; gate input spread 3.0 ps; 87.2% behind regional gates; line_clk 154.2 and 18.8 ps; shift-mode means 2.7 ps apart and 52.0 ps skew (runs/trunk_report.txt)
+signoff-13,873fde7,sign-off step of make signoff on gate-eco-3 at 873fde7,61317,156.0 x 179.0,,+30.0,,+5.0,,,10137,SIGNOFF FAIL with 25 passed: bench coverage mutants and gatesim on the reset_access test of 873fde7 (cfg_ack during a core reset); every layout timing power and clock check passed; clock pin slew 44.5 ps; logic power 24.154 mW; make signoff 129 min 26 s
+power-3,873fde7,power by group of signoff-13,,,,,,,,,,logic 24.154 mW: clock network 9.623 (local gates 0.531 and leaf buffers 6.135); register clock pins 8.826; combinational 1.608; hold buffers 1.317; other buffers 2.126 (runs/power-3.rst)
