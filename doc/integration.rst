@@ -8,12 +8,11 @@ upstream receiver's 272-bit bus from its south edge to its north edge. Its ports
 given in Reghin-TCF interface, and its behaviour in Reghin-TCF specification. Release v1.3 is
 signed off. The open items stand in the README, and every figure below names the run that made it.
 
-The released layout is the gate ECO's database of run final-7 (release v1.3), whose ``make
-signoff`` made and load-checked its views. The power figures below are final-7's. The port slack
-comparison, the clock arrivals, the clock tree figures and the scan chain lengths below are those
-of run final-3 (release v1.1, views-2), since they were not made again for final-6 or final-7;
-final-7's own trunk report is in the README. Figures of the earlier layouts of final-1 and final-2 are named as
-such.
+The released layout is the gate ECO's database of run final-7 (release v1.3), whose ``make signoff``
+made and load-checked its views. The power figures below are final-7's. The port slack comparison,
+the clock arrivals, the clock tree figures and the scan chain lengths below are those of run final-3
+(release v1.1, views-2), since they were not made again for final-6 or final-7; final-7's own trunk
+report is in the README. Figures of the earlier layouts of final-1 and final-2 are named as such.
 
 Views
 =====

@@ -699,12 +699,13 @@ Results of routing
 ------------------
 
 Run final-7 is the release run of release v1.3: ``make signoff`` from a clean checkout of commit
-873fde7, with the RTL mended after release v1.2 (`RTL freeze`_). Its gate ECO's database is
-release v1.3, and the README gives its sign-off result. Run final-6 (commit 1c09ce8, RTL of
-b15109c with the local clock gates) was the release run of release v1.2. Run final-3 (RTL of commit 3a4de35, flow
-of commit 184e851) was the release run of release v1.1, whose layout is its ECO stage's database. Timing is at SS and FF with the extracted parasitics and the flow's constraints.
-final-2 (flow of commit 69ba5d1, release v1.0, not signed off) and final-1 (RTL of 66b6a46, flow
-of 9ebcfde) are the runs before it.
+873fde7, with the RTL mended after release v1.2 (`RTL freeze`_). Its gate ECO's database is release
+v1.3, and the README gives its sign-off result. Run final-6 (commit 1c09ce8, RTL of b15109c with the
+local clock gates) was the release run of release v1.2. Run final-3 (RTL of commit 3a4de35, flow of
+commit 184e851) was the release run of release v1.1, whose layout is its ECO stage's database.
+Timing is at SS and FF with the extracted parasitics and the flow's constraints. final-2 (flow of
+commit 69ba5d1, release v1.0, not signed off) and final-1 (RTL of 66b6a46, flow of 9ebcfde) are the
+runs before it.
 
 .. list-table::
    :header-rows: 1

@@ -71,3 +71,43 @@ regional gates' clock inputs (25), 87.2% of core_clk flops behind regional gates
 154.2 ps and 18.8 ps, and in shift mode 2.7 ps between the domain means (30) and 52.0 ps of skew
 (100). The 286 local gates hold 5,168 registers, whose clock arrives 274.3 to 305.7 ps after the
 root at SS.
+
+Sign-off
+--------
+
+signoff-13, the sign-off step of ``make signoff`` at 873fde7, ended ``SIGNOFF FAIL`` with 25 checks
+passed. Its bench, coverage, mutant and gate simulation checks failed on one run, test=added, whose
+reset_access test at that commit still required that cfg_ack never rise during a core reset. The
+mended RTL keeps an access that the core performed before the reset acknowledged, with the data
+read before it, and the interface now says so (runs/verify-6.rst). Every layout, timing, power and
+clock check passed. make signoff took 129 min 26 s from the empty build folder.
+
+The tests' final form and the documents (to 5074fca) were pulled into the build clone, and
+signoff-14 (``signoff run --record`` at 5074fca, 15 min 4 s) ended ``SIGNOFF PASS reghin_tcf`` with
+28 checks passed and wrote the record, committed as a147e1b. Its figures:
+
+.. code-block:: text
+
+   clocks slew/func/TT      44.46 ps (at most 60), u_port3.g_profile[2].u_header_fifo.g_entry[6].entry[19]$_DFF_P_/CLK; 0 of 12225 pins over
+   electrical slew/func/SS  0 pins over; worst _098059_/B2 0.317 ns (at most 0.32)
+   slack setup/func/SS      0.030041 ns, u_port0.u_ingress.header_write[3] to u_port0.u_ingress.sdu_count[26]
+   slack output_setup/func/SS  0.12955 ns, u_core_reset_sync.reset to ing1_ready
+   slack hold/func/FF       0.005009 ns, u_port1.u_ingress_input.word_side[7] to u_port1.g_profile[2].u_header_fifo.g_entry[7].entry[6] SI
+   goals logic_power_mw     24.154 (at most 25)
+   ir drop/VDD              2.4653 % (at most 3);  drop/VSS 2.6994 %
+   mutants all              30 of 30 caught;  control 18 of 20 (survivors 92 and 105)
+   coverage                 lines 99.317 %, branches 98.423 %
+
+Against final-6, setup is 1.1 ps and hold at FF 0.3 ps lower, the clock pin slew 3.3 ps lower, and
+the logic power 0.31 mW lower. The slew at SS rose from 0.3092 to 0.317 ns, 3 ps under its limit.
+The new path from the core reset synchronizer to ing_ready has the least output setup slack,
+129.6 ps at SS.
+
+Commit 71927a1, which adds the record and the run records, was pulled into the build clone and
+``make signoff`` run again there. Every flow stage found its inputs' content unchanged and did not
+run. The views' load checks, the trunk report, the scan shift of all 16 chains, the unit, route
+marker, make status and four-state checks and the sign-off run were made again. Its sign-off step,
+signoff-15, ended ``SIGNOFF PASS reghin_tcf`` with 29 checks passed, its record check among them,
+and make signoff exited 0 after 21 min 15 s. Beside it, signoff-16 (``signoff run --release`` at
+71927a1, -j 6) also ended ``SIGNOFF PASS reghin_tcf`` with 29 checks passed, in 23 min 49 s. The
+layout of final-7 is release v1.3, identified by commit 71927a1.

@@ -87,3 +87,7 @@ gate-eco-3,873fde7,gate ECO on eco-17,,156.0 x 179.0,,+30.0,,+5.0,0,0,,plan at T
 trunk-6,873fde7,trunk report on gate-eco-3,,156.0 x 179.0,,,,,,,,336.2 ps insertion and 52.0 ps skew; gate input spread 3.0 ps; 87.2% behind regional gates; line_clk 154.2 and 18.8 ps; shift-mode means 2.7 ps apart and 52.0 ps skew (runs/trunk_report.txt)
 signoff-13,873fde7,sign-off step of make signoff on gate-eco-3 at 873fde7,61317,156.0 x 179.0,,+30.0,,+5.0,,,10137,SIGNOFF FAIL with 25 passed: bench coverage mutants and gatesim on the reset_access test of 873fde7 (cfg_ack during a core reset); every layout timing power and clock check passed; clock pin slew 44.5 ps; logic power 24.154 mW; make signoff 129 min 26 s
 power-3,873fde7,power by group of signoff-13,,,,,,,,,,logic 24.154 mW: clock network 9.623 (local gates 0.531 and leaf buffers 6.135); register clock pins 8.826; combinational 1.608; hold buffers 1.317; other buffers 2.126 (runs/power-3.rst)
+signoff-14,873fde7,signoff run --record on gate-eco-3 at 5074fca,61317,156.0 x 179.0,,+30.0,,+5.0,,,10137,SIGNOFF PASS with 28 passed in 15 min 4 s; logic power 24.154 mW of 152.52 mW; clock pin slew 44.5 ps at TT; SS slew 0.317 ns; drop 2.47% and 2.70%; coverage 99.3% and 98.4%; mutants 30 of 30 and 18 of 20
+signoff-15,873fde7,sign-off step of make signoff on gate-eco-3 at 71927a1,61317,156.0 x 179.0,,+30.0,,+5.0,,,10137,SIGNOFF PASS with 29 passed (record among them); no flow stage ran again; trunk report scan shift unit route marker make status and four-state checks passed; make signoff exited 0 after 21 min 15 s
+signoff-16,873fde7,signoff run --release on gate-eco-3 at 71927a1,61317,156.0 x 179.0,,+30.0,,+5.0,,,10137,SIGNOFF PASS with 29 passed under the release bars in 23 min 49 s at -j 6 beside signoff-15
+ci-8,873fde7,CI from a clean clone of 71927a1 through global placement,,156.0 x 179.0,,,,,,,,bash .ci/run under env -i with only PATH and an empty HOME on an idle machine of 15 cores: 6 passed and 0 failed in 527 s (function 176 s; placement 441 s; checks 44 s; early 86 s) (runs/ci-8.rst)

@@ -9,76 +9,82 @@ banks that swap on the 125 us frame strobe. Headers, fragment tails and idle fil
 block is one flat level, `reghin_tcf`, in ASAP7 at 1.125 GHz, with 24 SRAM macros and a core_clk
 trunk that feeds eight regional clock gates.
 
-<img src="runs/block.png" alt="layout of final-6" width="480">
+<img src="runs/block.png" alt="layout of final-7" width="480">
 
-The released layout of run final-6, the gate ECO's database (release v1.2, RTL of b15109c), drawn
+The released layout of run final-7, the gate ECO's database (release v1.3, RTL of 873fde7), drawn
 by `scripts/block_image.py`: cells coloured by port and unit, the queue SRAM rows on the left, the
 pass-through column with the core_clk trunk and its eight regional gates in the middle, the map
 SRAMs and the line side on the right.
 
-**Release v1.2 is signed off.** It is the layout of run final-6, built by `make signoff` in a clean
-clone of commit 1c09ce8 with build/ empty (runs/closure-5.rst). Two commits were pulled into that
-clone after its flow had ended, and neither changes a file that a flow stage reads: ce6aec4 takes
-three rows out of signoff/pending, and 0e9a2bb holds the sign-off record in runs/signoff.csv.
-`make signoff` was then run again in the same clone at 0e9a2bb; every flow stage found its inputs
-unchanged, so the layout is that of the first run, and the trunk report, scan shift, unit and
-four-state checks and the sign-off run were made again. Every stage of release v1.2 therefore read
-the files of 0e9a2bb.
+**Release v1.3 is signed off.** It is the layout of run final-7, built by `make signoff` in a clean
+clone of commit 873fde7 with build/ empty (runs/closure-6.rst). Its RTL mends the five faults of
+release v1.2 that the design review lists as DR-38 to DR-42, and its Makefile stops `make signoff`
+on a trunk report that misses a limit. The later commits were pulled into that clone after its
+flow had ended, and none changes a file that a flow stage reads: they hold the added tests'
+final form, the documents and the run records. `make signoff` was then run again in the same clone
+at 71927a1. Every flow stage and view found its inputs unchanged, so the layout is that of the
+first run, and the views' load checks, the trunk report, the scan shift, unit, route marker, make
+status and four-state checks and the sign-off run were made again.
 
-- signoff-9, the sign-off step of the first `make signoff` (at 1c09ce8): SIGNOFF FAIL, only because
-  three rows of signoff/pending had nothing failing under them and the record still held release
-  v1.1's figures. make signoff took 131 min 28 s on an otherwise idle machine of 15 cores (two
-  one-thread report sessions of a few minutes ran beside it).
-- signoff-10 (`signoff run signoff/reghin_tcf.toml --record`, at ce6aec4): `SIGNOFF PASS
-  reghin_tcf`, 28 checks passed.
-- signoff-11, the sign-off step of `make signoff` at 0e9a2bb: `SIGNOFF PASS
-  reghin_tcf`, 29 checks passed, its record check among them. make signoff exited 0 after 20 min
-  31 s, since no flow stage ran again.
-- signoff-12 (`signoff run signoff/reghin_tcf.toml --release`, at 0e9a2bb, beside signoff-11):
-  `SIGNOFF PASS reghin_tcf`, 29 checks passed under the release bars.
+- signoff-13, the sign-off step of the first `make signoff` (at 873fde7): SIGNOFF FAIL, only in
+  the bench, coverage, mutant and gate simulation checks, on the reset_access test of that commit,
+  which still required that no access be acknowledged during a core reset. Every layout, timing,
+  power and clock check passed. make signoff took 129 min 26 s on a machine of 15 cores, with RTL
+  simulations of two or three threads beside it.
+- signoff-14 (`signoff run signoff/reghin_tcf.toml --record`, at 5074fca): `SIGNOFF PASS
+  reghin_tcf`, 28 checks passed, in 15 min 4 s. It wrote runs/signoff.csv, committed as a147e1b.
+- signoff-15, the sign-off step of `make signoff` at 71927a1: `SIGNOFF PASS reghin_tcf`, 29
+  checks passed, its record check among them. make signoff exited 0 after 21 min 15 s, since no
+  flow stage ran again.
+- signoff-16 (`signoff run signoff/reghin_tcf.toml --release`, at 71927a1, beside
+  signoff-15): `SIGNOFF PASS reghin_tcf`, 29 checks passed under the release bars.
 
-Every figure below comes from final-6 and its sign-off run signoff-10, whose figures signoff-11
-repeats, unless the row names another run. The run table is runs/runs.csv, each run has a short
-record under runs/, runs/closure-5.rst follows final-6 stage by stage, runs/power-2.rst splits its
-power by group against release v1.1, and runs/signoff.csv holds the figures of its sign-off run.
+Every figure below comes from final-7 and its sign-off run signoff-14, unless the row names
+another run. The layout checks of signoff-13 gave the same figures. The run table is runs/runs.csv,
+each run has a short record under runs/, runs/closure-6.rst follows final-7 stage by stage,
+runs/verify-6.rst gives the added tests on the RTL of release v1.2 and on the mended RTL,
+runs/power-3.rst splits the power by group, and runs/signoff.csv holds the figures of the sign-off
+run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack at SS, worst of all clocks, 5% OCV, 27 ps core_clk uncertainty | 0 ps | +31.1 ps, at a core_clk counter (release v1.1: +35.3 ps) | signoff-10 |
-| hold slack, func, SS to FF | 0 ps | +5.3 ps at FF, at a queue SRAM write data pin (release v1.1: +5.9 ps) | signoff-10 |
-| hold slack, shift | 0 ps | +5.3 ps at FF (release v1.1: +5.9 ps) | signoff-10 |
-| crossings | pass | pass | signoff-10 |
-| clock pin slew at TT, clock checks | at most 60 ps | 47.8 ps, 0 of 12,413 pins over; port skew and trees pass (final-4: 103.5 ps, 677 pins over) | signoff-10 |
-| pin slew and capacitance at SS, TT and FF | 0.32 ns and 23.04 fF | 0.3092 ns and 14.47 fF worst | signoff-10 |
-| structure, LVS, equivalence, bench, coverage, parasitics, gate simulation | pass | pass | signoff-10 |
-| DRC, IR drop, routing, power, mutants | as the specification | pass; DRC on 65 of 323 windows as sign-off draws them, drop 2.47% on VDD and 2.70% on VSS, 154.18 mW | signoff-10 |
-| logic power on the workload run at TT, without the SRAM macros | at most 25.0 mW | 24.46 mW (release v1.1: 30.87 mW); 154.18 mW in all, 129.72 mW of it in the SRAM macros | signoff-10, runs/power-2.rst |
-| block power for the chip's budget, SRAMs at the specification's figures | none | 58.86 mW (release v1.1: 65.3 mW) | runs/power-2.rst |
-| global route overflow | none | none | final-6 |
-| detailed route markers | none | none at detailed route and after the gate ECO; the ECO stage wrote 98, which the gate ECO's router cleared | final-6, signoff-10 routing and drc |
-| core_clk insertion delay | at most 350 ps | 340.0 ps worst | trunk report, final-6 |
-| core_clk skew across regions and the pass-through | at most 80 ps | 59.7 ps | trunk report, final-6 |
-| regional gate clock inputs | within 25 ps | 5.9 ps | trunk report, final-6 |
-| line_clk insertion and skew | 350 ps and 80 ps | 152.5 ps and 13.2 ps | trunk report, final-6 |
-| core_clk flops behind regional gates | at least 65% | 87.4%; 5,168 registers also behind 288 local gates | trunk report, final-6 |
-| shift-mode tree means, spread and skew | 30 ps and 100 ps | 3.9 ps and 59.7 ps | trunk report, final-6 |
-| hold buffers | well under final-1's 13,697 | 4,141 (release v1.1: 4,153) | runs/power-2.rst |
+| setup slack at SS, worst of all clocks, 5% OCV, 27 ps core_clk uncertainty | 0 ps | +30.0 ps, at a port 0 SDU counter (release v1.2: +31.1 ps) | signoff-14 |
+| hold slack, func, SS to FF | 0 ps | +5.0 ps at FF, at a header store entry's scan input (release v1.2: +5.3 ps) | signoff-14 |
+| hold slack, shift | 0 ps | +5.0 ps at FF, the same path (release v1.2: +5.3 ps) | signoff-14 |
+| output setup slack at SS | 0 ps | +129.6 ps, ing1_ready from the core reset synchronizer | signoff-14 |
+| crossings | pass | pass | signoff-14 |
+| clock pin slew at TT, clock checks | at most 60 ps | 44.5 ps, 0 of 12,225 pins over; port skew and trees pass (release v1.2: 47.8 ps) | signoff-14 |
+| pin slew and capacitance at SS, TT and FF | 0.32 ns and 23.04 fF | 0.317 ns and 17.04 fF worst | signoff-14 |
+| structure, LVS, equivalence, bench, coverage, parasitics, gate simulation | pass | pass | signoff-14 |
+| DRC, IR drop, routing, power, mutants | as the specification | pass; DRC on 65 of 323 windows as sign-off draws them, drop 2.47% on VDD and 2.70% on VSS, 152.52 mW | signoff-14 |
+| logic power on the workload run at TT, without the SRAM macros | at most 25.0 mW | 24.15 mW (release v1.2: 24.46 mW); 152.52 mW in all, 128.36 mW of it in the SRAM macros | signoff-14, runs/power-3.rst |
+| block power for the chip's budget, SRAMs at the specification's figures | none | 58.55 mW (release v1.2: 58.86 mW) | runs/power-3.rst |
+| global route overflow | none | none | final-7 |
+| detailed route markers | none | none at detailed route and after the ECO stage | final-7, signoff-14 routing and drc |
+| core_clk insertion delay | at most 350 ps | 336.2 ps worst | trunk report, final-7 |
+| core_clk skew across regions and the pass-through | at most 80 ps | 52.0 ps | trunk report, final-7 |
+| regional gate clock inputs | within 25 ps | 3.0 ps | trunk report, final-7 |
+| line_clk insertion and skew | 350 ps and 80 ps | 154.2 ps and 18.8 ps | trunk report, final-7 |
+| core_clk flops behind regional gates | at least 65% | 87.2%; 5,168 registers also behind 286 local gates | trunk report, final-7 |
+| shift-mode tree means, spread and skew | 30 ps and 100 ps | 2.7 ps and 52.0 ps | trunk report, final-7 |
+| hold buffers | well under final-1's 13,697 | 4,650 (release v1.2: 4,141) | runs/power-3.rst |
 | outline | die at most 29,400 um2 | 29,356.5 um2, core 155.952 x 179.010 um | flow/floorplan.mk |
-| core aspect, height over width | 1.0 to 1.3 | 1.148 (die 1.146) | final-6, scripts/slvt_share.tcl |
-| utilization | 52% at the start | 53% placed, 56% at global route | final-6 |
-| codeword_line_cycles and ingress_burst_cycles | at most 228 and 64 | 228 and 64 | signoff-10 |
-| RTL coverage, lines and branches | 90% | 99.3% and 98.4% | signoff-10 |
-| mutants caught, all and control | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | signoff-10 |
-| SLVT share of cells | at most 35% | 7.1%, 4,931 of 69,019 cells, fill, decap and tap cells not counted (7.8% of cell area; release v1.1: 7.7%) | final-6, scripts/slvt_share.tcl |
-| logic cells | about 50,000 planned, 100,000 locked ceiling | 61,425 at the flow's synthesis, 61,401 at sign-off's (release v1.1: 72,464 and 72,440) | final-6, signoff-10 |
-| cell area | none | 10,199.8 um2 (release v1.1: 11,039.6 um2) | signoff-10 |
-| scan chains shifted | 16 | 16 of 16 on the released netlist, in Icarus Verilog | tests/scan, make signoff of final-6 |
-| hand-off views | load in a fresh timer | 7 of 7 load checks pass | make signoff of final-6 |
-| CI time | about 20 minutes | 8 min 29 s from a clean clone of 30cda86 on an idle machine of 15 cores, 6 parts passed (release v1.1's CI: 22 min 4 s, ci-4, on a slower machine with other work) | ci-7 |
+| core aspect, height over width | 1.0 to 1.3 | 1.148 (die 1.146) | final-7, scripts/slvt_share.tcl |
+| utilization | 52% at the start | 53% placed, 56% at global route | final-7 |
+| codeword_line_cycles and ingress_burst_cycles | at most 228 and 64 | 228 and 64 | signoff-14 |
+| RTL coverage, lines and branches | 90% | 99.3% and 98.4% (727 of 732 lines, 312 of 317 branches) | signoff-14 |
+| mutants caught, all and control | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (survivors 92 and 105) | signoff-14 |
+| SLVT share of cells | at most 35% | 8.7%, 6,014 of 69,276 cells, fill, decap and tap cells not counted (8.9% of cell area; release v1.2: 7.1%) | final-7, scripts/slvt_share.tcl |
+| logic cells | about 50,000 planned, 100,000 locked ceiling | 61,341 at the flow's synthesis, 61,317 at sign-off's (release v1.2: 61,425 and 61,401) | final-7, signoff-14 |
+| cell area | none | 10,137 um2 (release v1.2: 10,199.8 um2) | signoff-14 |
+| scan chains shifted | 16 | 16 of 16 on the released netlist, in Icarus Verilog | tests/scan, make signoff of final-7 |
+| hand-off views | load in a fresh timer | 7 of 7 load checks pass | make signoff of final-7 |
+| CI time | about 20 minutes | 8 min 47 s from a clean clone of 71927a1 on an idle machine of 15 cores, 6 parts passed (ci-7 at 30cda86: 8 min 29 s) | ci-8 |
 
 Clock figures rest on the SRAMs' typical-only timing views, so they are estimates. The trunk
 report is the project's own script (scripts/trunk_report.tcl), run with `make trunk-report`, and
-its output for the released layout is runs/trunk_report.txt.
+its output for the released layout is runs/trunk_report.txt. A trunk report that misses a limit
+fails `make trunk-report` and `make signoff` (tests/make_status).
 
 ## Releases
 
@@ -90,6 +96,7 @@ branch, so a release is identified by this table and not by its tag.
 | v1.0 | 310e6ec names it, but no one commit was read by every stage, since final-2 was started again in the same build after each fix of the tree and ECO stages | final-2, ECO stage eco-9 | not signed off; signoff-2 left slack (shift hold -4.3 ps) and crossings failing and was cut short before its verdict | not recorded; the power check passed |
 | v1.1 | 7b36b47 (named as released at 9ac7a42) | final-3, ECO stage eco-10 | SIGNOFF PASS in signoff-3, signoff-4 and signoff-5 (`--release`) | 160.6 mW, 129.7 mW of it in the SRAM macros and 30.9 mW in the logic |
 | v1.2 | 0e9a2bb (the flow ran at 1c09ce8, whose flow inputs are the same) | final-6, ECO stage eco-12, gate ECO gate-eco-2 | SIGNOFF PASS in signoff-10, signoff-11 and signoff-12 (`--release`) | 154.18 mW, 129.72 mW of it in the SRAM macros and 24.46 mW in the logic |
+| v1.3 | 71927a1 (the flow ran at 873fde7, whose flow inputs are the same) | final-7, ECO stage eco-17, gate ECO gate-eco-3 | SIGNOFF PASS in signoff-14, signoff-15 and signoff-16 (`--release`) | 152.52 mW, 128.36 mW of it in the SRAM macros and 24.15 mW in the logic |
 
 Release v1.2's first run, final-4 (a821c47 to 3986ba2), was not signed off: its local clock gates
 missed the clock pin slew limit (103.5 ps at TT after the ECO stage, 82.2 ps after a gate ECO on
@@ -98,11 +105,20 @@ SS (runs/closure-3.rst). final-5 sized the gates in the tree stage to 60 ps at S
 placement's estimate and was stopped there, since that target stood for about 57 ps once routed
 (runs/closure-4.rst). final-6 sized and split them to 40 ps at SS in the tree stage (runs/closure-5.rst).
 
-To build release v1.2 again, check out 0e9a2bb in a clean clone with build/ empty and run `make
-signoff`. To build release v1.1, check out 7b36b47 (or 9ac7a42, which adds only documents and run
-records to it) the same way; its lock check compares the project's limits with the locked limits
-of today, which have gained the logic power goal since, so that check cannot pass on that commit.
-Neither rebuild was run beyond what is described above.
+To build release v1.3 again, check out 71927a1 in a clean clone with build/ empty and run `make
+signoff`. Releases v1.2 (0e9a2bb) and v1.1 (7b36b47, or 9ac7a42, which adds only documents and run
+records to it) are built the same way. Their lock checks compare the project with the locked files
+of today, whose testbench has since gained the include of tb/tcf_tb_cases.svh (and whose limits
+have gained the logic power goal since v1.1), so those checks cannot pass on those commits. No
+rebuild of v1.1 or v1.2 was run beyond what is described above.
+
+Release v1.3 mends five faults of release v1.2's RTL, each shown by a run and each now covered by a
+test of test=added that fails on the RTL of release v1.2 (runs/verify-6.rst): ing_ready fell for
+two cycles at an SDU into a store that had been full while the ingress region slept (DR-38), a
+register read just before a core reset could be acknowledged with data that the reset cleared
+(DR-39), ing_ready, enc_valid and cfg_ack were 1 at the first edge of their resets (DR-40), a line
+reset with the swap armed could set FLAGS.MAP_LONG (DR-41), and STATUS could show ARMED 1 with
+RUNNING 0 for a cycle (DR-42).
 
 Release v1.2 recovers power. The locked limits hold the logic power on the workload run, the
 total less the SRAM macros, to at most 25.0 mW. The power report of release v1.1
@@ -117,16 +133,23 @@ combinational logic 0.18 mW less, and the local gates 0.55 mW more (runs/power-2
 ## Status
 
 The RTL was frozen at commit 66b6a46 and changed at 3a4de35, for the counter read copies and
-the four port line-reset registers, and for release v1.2 at c14d47e and b15109c, for the local
-clock gates of the header stores and the line FIFO storage (the specification's freeze section,
-design review DR-25 to DR-37).
+the four port line-reset registers, for release v1.2 at c14d47e and b15109c, for the local clock
+gates of the header stores and the line FIFO storage (design review DR-25 to DR-37), and for
+release v1.3 at 19559c8, dec5ca2, 0ed28d9, 58f40bb, 03a95dd and cb17ec4, for five faults of
+release v1.2 (design review DR-38 to DR-42). The specification's freeze section lists each change
+with its reason.
 
 Closed:
 - Specification, interface document, integration notes, design review and verification plan
-  (doc/).
+  (doc/). They state the map walk's lead over the line, a worked codeword case that can occur,
+  the budget that an SDU of 1 to 4 bytes needs, SDU order by profile, the encoder port at a reset,
+  the port ID range, zero-length and restarted SDUs, a map that gives no codeword, the point at
+  which CODEWORD_COUNT counts, a queue's room after a line reset, the shortest reset and the
+  resets after a scan shift, and the outcome of a register access that meets a core reset.
 - The whole RTL at full size, a reference model with 17 generated directed cases, and a
-  self-checking testbench of eleven runs. Sign-off's lock, design, bench, coverage and mutant
-  checks pass, and run in CI.
+  self-checking testbench of twelve runs. The twelfth, test=added, runs the six tests of
+  tb/tcf_tb_cases.svh, each of which fails on the RTL of release v1.2 (runs/verify-6.rst).
+  Sign-off's lock, design, bench, coverage and mutant checks pass, and run in CI.
 - The line FIFO unit bench at depths 6, 8 and 12, the four-state reset check in Icarus, and the
   scan shift simulation of all 16 chains on the released netlist.
 - The flow from synthesis to the released layout, with every class of final-1's and final-2's
@@ -143,37 +166,50 @@ Closed:
   and split in the tree stage to 40 ps at SS on the placement's estimate (flow/post_cts.tcl,
   flow/local_gates.tcl), and checked at 50 ps at TT on the routed layout by the gate ECO. The
   logic power goal is met (24.46 mW against 25.0 mW) with every other target within its limit.
-- The power reports of release v1.1 and v1.2 by group (runs/power-1.rst, runs/power-2.rst), and
+- Release v1.3 (final-7): the mended ingress free counts, register block reset, output pins held
+  low by their resets, strobe mask after a line reset and arm clear at the fall of RUNNING, laid
+  out once with every target within its limit. The ECO stage left no route marker and the gate
+  ECO changed no gate, so the released layout is the ECO stage's.
+- The power reports of releases v1.1 to v1.3 by group (runs/power-1.rst to runs/power-3.rst), and
   the block's power for the chip's budget in the integration notes.
+- Every recipe of the Makefile runs in bash with pipefail, so a check that is piped into tee, the
+  trunk report among them, fails its recipe and `make signoff` (tests/make_status, which failed on
+  the Makefile of release v1.2).
 - The hand-off views, built by `make signoff`, and the integration notes.
 
 Open:
-- signoff/pending holds the block's size (61,425 cells at synthesis of release v1.2, against the
+- signoff/pending holds the block's size (61,341 cells at synthesis of release v1.3, against the
   50,000 of the plan, which the specification corrects).
-- The margins of release v1.2 are thin in two places: the logic power goal is met by 0.54 mW, and
-  hold at FF by 5.3 ps, at a queue SRAM write data pin whose timing view is typical only.
-- The router stops with DRT-1231 (no access point) after the ECO stage's changes, on a pin that no
-  change came near (final-4: a header store scan enable pin; final-6: a pass-through scan enable
-  pin), and the retry then routes the whole layout again. On final-6 that retry stalled at 98
-  markers, and the ECO stage wrote its layout with them; the gate ECO's router, in a session of
-  its own, cleared them, and sign-off's routing and DRC checks pass on the released layout.
-  Rerouting the 98 in the ECO stage's own session did not clear them, on incremental or on whole
-  global-route guides (eco-13 to eco-15). Since release v1.2 the ECO stage counts the markers it
-  leaves, the gate ECO stops on markers left after its own route (flow/route_markers.tcl,
-  tests/route_markers), and it stops where it has no gate to change but the ECO stage left
-  markers. The cause of DRT-1231 and of the 98 markers is not found (runs/closure-5.rst).
-  These changes ran through the ECO stage and gate ECO on a copy of final-6's build (eco-16):
-  the ECO stage counted its 98 markers, and the gate ECO ended with none (63, 43, 40, 2, 0), as
-  on final-6; the views and sign-off were not run again on that layout.
-- Two mutants survive the current draw (92 and 104), each a change that the explanations of
-  runs/verify-4.rst cover (doc/verification.rst).
+- The margins of release v1.3 are thin in three places: the logic power goal is met by 0.85 mW,
+  hold at FF by 5.0 ps (at the ECO stage's margin), and the pin slew limit at SS by 3 ps (0.317
+  ns against 0.32 ns).
+- A line reset pulse shorter than about one core_clk cycle can reach the core side as a single
+  cycle of the port's line reset, which the builder region of a port that is not running misses,
+  since its gate opens a cycle after its enable. That port's line FIFO then stays held and the
+  port sends nothing when it is lit again. This was seen in a simulation outside the testbench on
+  the RTL of release v1.2, whose line reset path release v1.3 keeps; the integration notes ask for
+  a line reset of at least one core_clk cycle with both clocks running. No test of the testbench
+  covers it, and the RTL is not changed for it.
+- The path from a reset pin through its synchronizer's set arc to ing_ready, enc_valid or cfg_ack
+  is not timed, so that these pins are 0 at the first edge of a reset is shown only in zero-delay
+  simulation (test=reset_ready and test=reset_outputs). The stage of margin of DR-41 and the held
+  read data of DR-39 rest on the design review's reasoning, since RTL simulation has no
+  metastability.
+- The cause of DRT-1231 (no access point), which stopped the ECO stage's router on final-4 and
+  final-6 on pins that no change came near, is not found, nor why the retry on final-6 settled at
+  98 markers (runs/closure-5.rst). On final-7 the router did not stop. The ECO stage counts the
+  markers it leaves, and the gate ECO routes again any that remain (flow/route_markers.tcl,
+  tests/route_markers). The gate ECO's path for markers with no gate to change has not run.
+- Two mutants survive the current draw (92 and 105), the changes that runs/verify-4.rst explains on
+  the RTL of release 1.1 (doc/verification.rst); the trials by hand were not repeated on the
+  current RTL.
 - The Liberty models read input checks 22 to 45 ps better at SS than sign-off does, because they
   carry no on-chip variation inside the block (views-compare-2 on final-3, doc/integration.rst).
   The view comparison, the clock arrivals and the chain lengths in the integration notes were not
-  made again for final-6.
-- CI took 8 min 29 s on an idle machine (ci-7), but that machine is several times faster than
-  the one of ci-4 and ci-5; on a machine like that one CI would take about 18 to 22 minutes, around
-  the 20-minute aim (runs/ci-7.rst).
+  made again for final-6 or final-7.
+- CI took 8 min 47 s on an idle machine (ci-8), but that machine is several times faster than the
+  one of ci-4 and ci-5. On a machine like that one CI would take about 18 to 22 minutes, around the
+  20-minute aim (runs/ci-7.rst, runs/ci-8.rst).
 
 This block is a single level, so flat timing across a hierarchy does not apply.
 
@@ -181,7 +217,7 @@ This block is a single level, so flat timing across a hierarchy does not apply.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the line FIFO unit bench, the route marker reader test, the four-state reset check, the flow through global placement with its checks, and the early sign-off run on that database |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the line FIFO unit bench, the route marker reader test, the make status test, the four-state reset check, the flow through global placement with its checks, and the early sign-off run on that database |
 | `make` | the flow through detailed placement and the placed timing report |
 | `make cts`, `make route`, `make final`, `make gds` | the stages after placement |
 | `make eco` | timing, slew and route repair on the routed database, written as the flow variant eco |
@@ -189,7 +225,7 @@ This block is a single level, so flat timing across a hierarchy does not apply.
 | `make power-report SIGNOFF_DIR=<sign-off folder>` | the power of a sign-off run grouped by clock network, registers, logic by unit and port, buffers and SRAMs (scripts/power_groups.py) |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the stand-alone SDC of both modes under build/views/, with their load checks |
 | `make views-compare VIEW_SIGNOFF=<sign-off folder>` | the Liberty models timed as a chip would time them, beside sign-off's slacks of the same ports |
-| `make signoff` | every stage from a clean checkout, the views, the trunk report, the scan shift, the line FIFO unit bench, the route marker reader test and the four-state check, and `signoff run signoff/reghin_tcf.toml` |
+| `make signoff` | every stage from a clean checkout, the views, the trunk report, the scan shift, the line FIFO unit bench, the route marker reader test, the make status test and the four-state check, and `signoff run signoff/reghin_tcf.toml` |
 
 Required tools: `signoff`, the project's sign-off command; OpenROAD-flow-scripts with its ASAP7
 platform; Yosys with read_slang; OpenROAD; Verilator; Icarus Verilog; KLayout; Python 3. `build/`
@@ -202,9 +238,9 @@ holds every result and may be a link to a cache folder.
 | doc/ | specification, interface, integration notes, design review, verification plan |
 | rtl/ | SystemVerilog of the block, one module per file |
 | sim/ | simulation models of the two SRAM macros and of the kit cells in the clock wrappers |
-| tb/ | self-checking top-level testbench |
+| tb/ | self-checking top-level testbench and its added tests (tb/tcf_tb_cases.svh) |
 | model/ | reference model of one port and the generator of the directed cases |
-| tests/ | directed cases, line FIFO unit bench, four-state reset check, scan shift simulation, route marker reader test |
+| tests/ | directed cases, line FIFO unit bench, four-state reset check, scan shift simulation, route marker reader test, make status test |
 | constraints/ | SDC of the modes func and shift, by clock and interface |
 | flow/ | ORFS settings by stage, and the floorplan, pin, macro, grid, scan, trunk and repair scripts |
 | scripts/ | the project's own checks and reports |
