@@ -11,6 +11,7 @@ module tcf_builder (
   output logic         swap,
   output logic [3:0]   header_pop,
   output logic [3:0]   header_drop,
+  output logic [3:0]   header_release,
   input  logic [111:0] head_entry,
   input  logic [15:0]  header_count,
   output logic [3:0]   queue_read,
@@ -20,6 +21,7 @@ module tcf_builder (
   output logic [7:0]   alloc_words,
   output logic [3:0]   queue_discard,
   output logic [39:0]  discard_words,
+  output logic [31:0]  untaken_words,
   input  logic [31:0]  queue_level,
   input  logic [3:0]   queue_arrived,
   output logic         piece_valid,
@@ -57,6 +59,7 @@ module tcf_builder (
     logic [11:0] remaining;
     logic [15:0] port_id;
     logic [1:0]  profile;
+    logic        begun;
     logic        first;
     logic        close;
   } command_t;
@@ -104,6 +107,11 @@ module tcf_builder (
   logic       command_read_index;
   command_t   command_next;
   command_t   command_head;
+  command_t   command_second;
+  logic [8:0] head_words;
+  logic [8:0] second_words;
+  logic [3:0] head_untaken;
+  logic [3:0] second_untaken;
 
   // selected profile views
   header_entry_t head_selected;
@@ -207,6 +215,9 @@ module tcf_builder (
   logic [3:0]  position_begun;
   logic [3:0]  position_half;
   logic [11:0] position_bytes [0:3];
+  logic [3:0]  sent_begun;
+  logic [3:0]  sent_half;
+  logic [11:0] sent_bytes [0:3];
   logic [3:0]  pop_pulse;
   logic [3:0]  discard_now;
 
@@ -330,6 +341,7 @@ module tcf_builder (
   assign command_next.remaining = frame_bytes;
   assign command_next.port_id = head_port;
   assign command_next.profile = profile;
+  assign command_next.begun = begun;
   assign command_next.first = codeword_first;
   assign command_next.close = done;
 
@@ -495,13 +507,39 @@ module tcf_builder (
   // head frame positions, allocation and pops
   assign live = (walk == LOOP) || (walk == CLOSE);
 
+  // a line reset undoes the steps that the stream has not taken: their header entries and
+  // words return, and only the frame of a taken fragment is dropped
+  assign command_second = commands[!command_read_index];
+  assign head_words = 9'((10'(command_head.half) + 10'(command_head.units) + 10'(command_head.last)) >> 1);
+  assign second_words = 9'((10'(command_second.half) + 10'(command_second.units) + 10'(command_second.last)) >> 1);
+
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       position_begun[q] = (live && profile == 2'(q)) ? begun : saved_begun[q];
       position_half[q] = (live && profile == 2'(q)) ? half : saved_half[q];
       position_bytes[q] = (live && profile == 2'(q)) ? frame_bytes : saved_bytes[q];
-      discard_now[q] = line_reset && position_begun[q];
-      discard_words[10 * q +: 10] = 10'((11'(position_bytes[q][11:2]) + 11'(position_bytes[q][1:0] != 2'd0) + 11'(position_half[q]) + 11'd1) >> 1);
+      head_untaken[q] = (command_count != 2'd0) && !command_head.idle && (command_head.profile == 2'(q));
+      second_untaken[q] = (command_count == 2'd2) && !command_second.idle && (command_second.profile == 2'(q));
+
+      // position before the first step not taken
+      if (head_untaken[q]) begin
+        sent_begun[q] = command_head.begun;
+        sent_half[q] = command_head.half;
+        sent_bytes[q] = command_head.remaining;
+      end else if (second_untaken[q]) begin
+        sent_begun[q] = command_second.begun;
+        sent_half[q] = command_second.half;
+        sent_bytes[q] = command_second.remaining;
+      end else begin
+        sent_begun[q] = position_begun[q];
+        sent_half[q] = position_half[q];
+        sent_bytes[q] = position_bytes[q];
+      end
+
+      discard_now[q] = line_reset && sent_begun[q];
+      discard_words[10 * q +: 10] = 10'((11'(sent_bytes[q][11:2]) + 11'(sent_bytes[q][1:0] != 2'd0) + 11'(sent_half[q]) + 11'd1) >> 1);
+      untaken_words[8 * q +: 8] = (head_untaken[q] ? head_words[7:0] : 8'd0) + (second_untaken[q] ? second_words[7:0] : 8'd0);
+      header_release[q] = command_read && !line_reset && !command_head.idle && command_head.last && (command_head.profile == 2'(q));
     end
   end
 

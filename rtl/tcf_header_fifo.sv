@@ -8,6 +8,8 @@ module tcf_header_fifo (
   output logic [3:0]  write_free,
   input  logic        read_pop,
   input  logic        read_drop,
+  input  logic        read_release,
+  input  logic        flush,
   output logic [27:0] head_entry,
   output logic [3:0]  read_count
 );
@@ -17,6 +19,8 @@ module tcf_header_fifo (
   logic [3:0]  write_pointer_next;
   logic [3:0]  read_pointer;
   logic [3:0]  read_pointer_next;
+  logic [3:0]  release_pointer;
+  logic [3:0]  release_pointer_next;
   logic [2:0]  head_index;
 
   // write side
@@ -51,11 +55,13 @@ module tcf_header_fifo (
   end
 
   // free count from both pointers as they stand, not registered on the ingress gate, because
-  // that gate may be stopped while the builder empties the store
-  assign write_free = 4'd8 - (write_pointer - read_pointer);
+  // that gate may be stopped while the builder empties the store. a popped entry is released
+  // only when the builder starts to send its last step, so a line reset can still return to it
+  assign write_free = 4'd8 - (write_pointer - release_pointer);
 
   // read side
-  assign read_pointer_next = read_pointer + {3'd0, read_pop || read_drop};
+  assign release_pointer_next = release_pointer + {3'd0, read_release} + {3'd0, read_drop};
+  assign read_pointer_next = flush ? release_pointer_next : read_pointer + {3'd0, read_pop || read_drop};
 
   // a pop shows the following entry in its own cycle. a drop does not, since it comes only
   // with a line reset, when the head is not read, and this keeps the reset off the head mux
@@ -67,9 +73,11 @@ module tcf_header_fifo (
   always_ff @(posedge read_clk) begin
     if (reset) begin
       read_pointer <= '0;
+      release_pointer <= '0;
       read_count <= '0;
     end else begin
       read_pointer <= read_pointer_next;
+      release_pointer <= release_pointer_next;
       read_count <= write_pointer - read_pointer_next;
     end
   end

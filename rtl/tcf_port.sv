@@ -69,6 +69,7 @@ module tcf_port #(
   // builder to queues and header stores
   logic [3:0]         header_pop;
   logic [3:0]         header_drop;
+  logic [3:0]         header_release;
   logic [3:0][27:0]   head_entry;
   logic [3:0][3:0]    header_count;
   logic [3:0]         queue_read;
@@ -78,6 +79,7 @@ module tcf_port #(
   logic [7:0]         alloc_words;
   logic [3:0]         queue_discard;
   logic [3:0][9:0]    discard_words;
+  logic [3:0][7:0]    untaken_words;
   logic [3:0]         queue_discarding;
   logic [3:0][7:0]    queue_level;
   logic [3:0]         queue_arrived;
@@ -221,6 +223,8 @@ module tcf_port #(
       .write_free   (header_free[q]),
       .read_pop     (header_pop[q]),
       .read_drop    (header_drop[q]),
+      .read_release (header_release[q]),
+      .flush        (port_line_reset),
       .head_entry   (head_entry[q]),
       .read_count   (header_count[q])
     );
@@ -240,6 +244,7 @@ module tcf_port #(
       .discard_load  (queue_discard[q]),
       .discard_words (discard_words[q]),
       .flush         (port_line_reset),
+      .untaken_words (untaken_words[q]),
       .level         (queue_level[q]),
       .arrived       (queue_arrived[q]),
       .discarding    (queue_discarding[q])
@@ -290,6 +295,7 @@ module tcf_port #(
     .swap             (swap),
     .header_pop       (header_pop),
     .header_drop      (header_drop),
+    .header_release   (header_release),
     .head_entry       (head_entry),
     .header_count     (header_count),
     .queue_read       (queue_read),
@@ -299,6 +305,7 @@ module tcf_port #(
     .alloc_words      (alloc_words),
     .queue_discard    (queue_discard),
     .discard_words    (discard_words),
+    .untaken_words    (untaken_words),
     .queue_level      (queue_level),
     .queue_arrived    (queue_arrived),
     .piece_valid      (piece_valid),

@@ -13,6 +13,7 @@ module tcf_queue (
   input  logic        discard_load,
   input  logic [9:0]  discard_words,
   input  logic        flush,
+  input  logic [7:0]  untaken_words,
   output logic [7:0]  level,
   output logic        arrived,
   output logic        discarding
@@ -60,8 +61,8 @@ module tcf_queue (
   assign discard_next = discard_load ? discard_words : discard - {9'd0, skip};
   assign discarding = discard != 10'd0;
 
-  // allocation and read pointers
-  assign alloc_pointer_next = alloc_pointer + (alloc_enable ? alloc_words : 8'd0) + {7'd0, skip};
+  // allocation and read pointers. a flush returns the words of steps not yet taken
+  assign alloc_pointer_next = alloc_pointer + (alloc_enable ? alloc_words : 8'd0) + {7'd0, skip} - (flush ? untaken_words : 8'd0);
   assign read_pointer_next = flush ? alloc_pointer_next : read_pointer + {7'd0, read_advance} + {7'd0, skip};
 
   // level and arrived are stale at the first edge after the builder gate opens. The builder
