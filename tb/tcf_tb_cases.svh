@@ -728,9 +728,383 @@
       check_counters(p);
   endtask
 
+  // line resets placed by the frame that the coming encoder transfer leaves cut; cut_reach is what
+  // the line fifo, the alignment window and the encoder port register hold beyond the line
+  int cut_reach;
+  int cut_budget [PROFILES];
+  int cut_next_pid = 1;
+  int cut_id_of [int];
+  int cut_log_pid [$];
+  bit cut_log_last [$];
+  int cut_log_pli [$];
+  bit cut_logging;
+  bit cut_guard;
+  int cut_errors;
+
+  // every data frame of the port, in line order
+  task automatic cut_logger(int p);
+    int seen;
+    seen = data_frames[p];
+    while (cut_logging) begin
+      @(posedge line_clk);
+      #0.05;
+      if (data_frames[p] != seen) begin
+        if (data_frames[p] != seen + 1)
+          fail($sformatf("bench: port %0d frame log missed %0d frames", p, data_frames[p] - seen - 1));
+        cut_log_pid.push_back(int'(cw_header[p][47:32]));
+        cut_log_last.push_back(cw_header[p][13]);
+        cut_log_pli.push_back(int'(cw_header[p][63:50]));
+        seen = data_frames[p];
+      end
+      // one lost sdu puts every later frame out of step with the reassembler, so it stops at the
+      // first error of a round and the frame log alone judges the rest
+      if (cut_guard && errors > cut_errors && reassembly_on[p]) begin
+        reassembly_on[p] = 1'b0;
+        note($sformatf("port %0d reassembly stopped until the end of the round", p));
+      end
+    end
+  endtask
+
+  function automatic int cut_sdu(int p, int q, int length);
+    int id;
+    id = new_sdu(q, length, 16'(cut_next_pid));
+    cut_id_of[cut_next_pid] = id;
+    cut_next_pid++;
+    offer_sdu(p, id);
+    return id;
+  endfunction
+
+  function automatic void cut_offer(int p, int q, int count, int shortest, int longest, ref int ids [$]);
+    for (int i = 0; i < count; i++)
+      ids.push_back(cut_sdu(p, q, $urandom_range(longest, shortest)));
+  endfunction
+
+  function automatic int cut_index(int ids [$], int id);
+    foreach (ids[i])
+      if (ids[i] == id)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic cut_setup(int p, logic [27:0] map [$]);
+    ctrl_write(p, 1'b0, 1'b1);
+    wait_running(p, 1'b0, 20);
+    setup_port(p, map, map, 1'b0);
+    for (int q = 0; q < PROFILES; q++)
+      cut_budget[q] = 0;
+    foreach (map[e])
+      cut_budget[map[e][17:16]] = int'(map[e][7:0]);
+  endtask
+
+  task automatic cut_start(int p);
+    wait_core(300);
+    ctrl_write(p, 1'b1, 1'b1);
+    strobe_period[p] = map_words(p, 1'b1) + 64;
+    strobe_countdown[p] = 1;
+  endtask
+
+  function automatic byte unsigned coming_byte(int p, int base, int index);
+    if (index < base)
+      return cw_bytes[p][index];
+    return enc_held[p][63 - 8 * (index - base) -: 8];
+  endfunction
+
+  // the frame cut at the line once the coming transfer is taken, and the payload bytes of the
+  // frames of its sdu that complete in that transfer
+  function automatic bit coming_cut(int p, output int line, output int start, output logic [31:0] head,
+                                    output int completed);
+    int base;
+    int size;
+    logic [31:0] heads [$];
+    line = 0;
+    start = 0;
+    head = '0;
+    completed = 0;
+    if (!enc_fire[p] || (!enc_held[p][64] && !cw_open[p]))
+      return 1'b0;
+    base = enc_held[p][64] ? 0 : 8 * cw_words[p];
+    line = base + 8;
+    start = enc_held[p][64] ? 0 : cw_offset[p];
+    while (line - start >= 4) begin
+      for (int b = 0; b < 4; b++)
+        head[31 - 8 * b -: 8] = coming_byte(p, base, start + b);
+      size = 8 + (int'(head[31:18]) + 3) / 4 * 4;
+      if (start + size > line) begin
+        foreach (heads[i])
+          if (heads[i][15:0] == head[15:0])
+            completed += int'(heads[i][31:18]);
+        return 1'b1;
+      end
+      heads.push_back(head);
+      start += size;
+    end
+    return 1'b0;
+  endfunction
+
+  // cut kinds: 0 the first header word of a codeword, 1 half a header, 2 the payload of a fragment
+  // that ends its codeword, 3 any payload, each with low to high bytes of the frame beyond the line
+  task automatic cut_reset(int p, int kind, int low, int high, bit mixed, int ids [$], string what,
+                           output int mark, output int cut);
+    int line;
+    int start;
+    logic [31:0] head;
+    int completed;
+    int id;
+    int q;
+    int size;
+    int beyond;
+    int index;
+    int sent;
+    int rest;
+    int position;
+    int extra;
+    int allowance;
+    int allowed [PROFILES];
+    int lost [PROFILES];
+    string text [PROFILES];
+    int period;
+    int serial;
+    int count;
+    int logged;
+    bit found;
+    period = map_words(p, 1'b1) + 64;
+    cut_errors = errors;
+    cut_guard = 1'b1;
+    count = 0;
+    found = 1'b0;
+    id = -1;
+    q = 0;
+    size = 0;
+    beyond = 0;
+    while (!found && count < 20 * period) begin
+      @(negedge line_clk);
+      #0.05;
+      count++;
+      if (!coming_cut(p, line, start, head, completed) || head[15:0] == 16'hFFFF || !cut_id_of.exists(int'(head[15:0])))
+        continue;
+      id = cut_id_of[int'(head[15:0])];
+      q = int'(sdus[id].profile);
+      size = 8 + (int'(head[31:18]) + 3) / 4 * 4;
+      beyond = start + size - line;
+      if (beyond < low || beyond > high || (mixed && 8 * cut_budget[q] - line < cut_reach))
+        continue;
+      case (kind)
+        0: found = (line == 8 && start == 0);
+        1: found = (line - start == 4);
+        2: found = (line - start >= 8 && start + size == 8 * cut_budget[q]);
+        default: found = (line - start >= 8);
+      endcase
+      if (found) begin
+        index = -1;
+        foreach (exp_q[p][q][i])
+          if (index < 0 && exp_q[p][q][i] == id)
+            index = i;
+        sent = (index == 0 ? part_sent[p][q] : 0) + completed;
+        rest = int'(sdus[id].length) - sent - int'(head[31:18]);
+        if (kind == 2 && rest <= 0)
+          found = 1'b0;
+      end
+    end
+    mark = cut_log_pid.size();
+    cut = -1;
+    if (!found) begin
+      fail($sformatf("bench: port %0d never reached a line reset %s", p, what));
+      wait_drained(1 << p, 40 * period);
+      strobe_period[p] = 0;
+      wait_quiet(1 << p, 300, 4 * period);
+      cut_guard = 1'b0;
+      return;
+    end
+
+    // a profile may lose the rest of its partly sent sdu, and the cut profile also the later sdus
+    // whose frames can start within reach of the line
+    position = start + size + (rest > 0 ? 8 + (rest + 3) / 4 * 4 : 0);
+    extra = 0;
+    if (index >= 0)
+      for (int i = index + 1; i < exp_q[p][q].size() && position < line + cut_reach; i++) begin
+        extra++;
+        position += 8 + (int'(sdus[exp_q[p][q][i]].length) + 3) / 4 * 4;
+      end
+    for (int k = 0; k < PROFILES; k++)
+      allowed[k] = (k == q) ? 1 + extra : (part_sent[p][k] > 0 ? 1 : 0);
+    // a cut sdu of which no frame has been received counts as a whole sdu to the checker, so it takes one skip
+    allowance = extra + (sent == 0 ? 1 : 0);
+    cut = cut_index(ids, id);
+    note($sformatf("port %0d line reset %s: SDU %0d (profile %0d, %0d bytes) cut at byte %0d of a %0d-byte frame, %0d later SDUs within reach, allowance %0d",
+                   p, what, cut, q, sdus[id].length, line - start, size, extra, allowance));
+
+    strobe_period[p] = 0;
+    strobe_req[p] = 0;
+    line_reset_pulse($urandom_range(30, 20), allowance, 0.75);
+    mark = cut_log_pid.size();
+    serial = reset_serial[p];
+    wait_line(8);
+    strobe(p);
+    strobe_period[p] = period;
+    strobe_countdown[p] = period;
+
+    // drain until no data frame has come for three map periods, and after an error start the
+    // checker afresh
+    logged = cut_log_pid.size();
+    count = 0;
+    while (count < 3 * period && (!reassembly_on[p] || port_busy(p))) begin
+      @(negedge line_clk);
+      count = (cut_log_pid.size() == logged) ? count + 1 : 0;
+      logged = cut_log_pid.size();
+    end
+    if (reassembly_on[p])
+      wait_drained(1 << p, 8);
+    strobe_period[p] = 0;
+    wait_quiet(1 << p, 300, 4 * period);
+    if (!reassembly_on[p]) begin
+      for (int k = 0; k < PROFILES; k++) begin
+        exp_q[p][k].delete();
+        part_sent[p][k] = 0;
+        skip_open[p][k] = 1'b0;
+      end
+      skip_allow[p] = 0;
+      reassembly_on[p] = 1'b1;
+    end
+    cut_guard = 1'b0;
+
+    // loss of each profile from the frame log
+    for (int k = 0; k < PROFILES; k++) begin
+      lost[k] = 0;
+      text[k] = "";
+    end
+    foreach (ids[i]) begin
+      int pid;
+      bit earlier;
+      bit after;
+      bit seen;
+      if (!accept_serial.exists(ids[i]) || accept_serial[ids[i]] >= serial)
+        continue;
+      pid = int'(sdus[ids[i]].pid);
+      earlier = 1'b0;
+      after = 1'b0;
+      seen = 1'b0;
+      foreach (cut_log_pid[k])
+        if (cut_log_pid[k] == pid) begin
+          if (k < mark)
+            earlier |= cut_log_last[k];
+          else begin
+            seen = 1'b1;
+            after |= cut_log_last[k];
+          end
+        end
+      if (earlier)
+        continue;
+      if (ids[i] == id && seen)
+        fail($sformatf("port %0d line reset %s: SDU %0d, cut by the reset, reaches the line after it", p, what, i));
+      if (!after) begin
+        lost[sdus[ids[i]].profile]++;
+        text[sdus[ids[i]].profile] = {text[sdus[ids[i]].profile], $sformatf(" %0d", i)};
+      end
+    end
+    for (int k = 0; k < PROFILES; k++)
+      if (lost[k] > allowed[k])
+        fail($sformatf("port %0d line reset %s: profile %0d lost SDUs%s, at most %0d allowed", p, what, k, text[k], allowed[k]));
+  endtask
+
+  task automatic test_line_reset_decided();
+    logic [31:0] value;
+    int ids [$];
+    int mark;
+    int cut;
+    int q;
+    int first;
+    reg_read(12'h004, value);
+    cut_reach = 8 * (int'(value[7:0]) + 3);
+    cut_logging = 1'b1;
+    cut_guard = 1'b0;
+    fork
+      cut_logger(0);
+    join_none
+
+    // the first header word on the line, then the reset
+    q = $urandom_range(PROFILES - 1);
+    cut_setup(0, '{entry(2, q, FULL, 1)});
+    ids.delete();
+    ids.push_back(cut_sdu(0, q, 460));
+    ids.push_back(cut_sdu(0, q, 273));
+    ids.push_back(cut_sdu(0, q, 387));
+    ids.push_back(cut_sdu(0, q, 319));
+    cut_offer(0, q, 8, 200, 500, ids);
+    wait_core(300);
+    ctrl_write(0, 1'b1, 1'b1);
+    strobe(0);
+    cut_reset(0, 0, 0, 4096, 1'b0, ids, "after the first header word", mark, cut);
+    if (cut != 0)
+      fail($sformatf("bench: port 0 first header word on the line is not that of SDU 0 but of SDU %0d", cut));
+    first = -1;
+    if (cut_log_pid.size() > mark && cut_id_of.exists(cut_log_pid[mark]))
+      first = cut_index(ids, cut_id_of[cut_log_pid[mark]]);
+    if (first < 0)
+      fail("port 0 sends none of the SDUs first after a line reset after the first header word, expected SDU 1 whole");
+    else if (first != 1 || !cut_log_last[mark] || cut_log_pli[mark] != 273)
+      fail($sformatf("port 0 first frame after a line reset after the first header word is SDU %0d (PLI %0d LF %0d), expected SDU 1 whole (PLI 273 LF 1)",
+                     first, cut_log_pli[mark], cut_log_last[mark]));
+
+    // half a header on the line
+    cut_setup(0, '{entry(3, 0, FULL, 1)});
+    ids.delete();
+    cut_offer(0, 0, 10, 200, 1000, ids);
+    cut_start(0);
+    cut_reset(0, 1, cut_reach + 16, 4096, 1'b0, ids, "inside a header of a large SDU", mark, cut);
+    cut_setup(0, '{entry(2, 1, 150, 1)});
+    ids.delete();
+    cut_offer(0, 1, 40, 1, 100, ids);
+    cut_start(0);
+    cut_reset(0, 1, 0, 4096, 1'b0, ids, "inside a header of a small SDU", mark, cut);
+
+    // a fragment on the line whose tail the walk has placed in the next codeword
+    cut_setup(0, '{entry(4, 2, 100, 1)});
+    ids.delete();
+    cut_offer(0, 2, 12, 300, 900, ids);
+    cut_start(0);
+    cut_reset(0, 2, cut_reach + 16, cut_reach + 64, 1'b0, ids, "inside a fragment with its tail decided", mark, cut);
+
+    // two profiles in one map, the next codeword's steps decided while the last fragment of the
+    // codeword before is on the line
+    cut_setup(0, '{entry(1, 3, 60), entry(1, 0, 90, 1)});
+    ids.delete();
+    for (int i = 0; i < 5; i++) begin
+      cut_offer(0, 0, 3, 20, 90, ids);
+      cut_offer(0, 3, 1, 500, 1000, ids);
+    end
+    cut_start(0);
+    cut_reset(0, 2, cut_reach + 16, cut_reach + 64, 1'b1, ids, "near the end of a codeword of two profiles", mark, cut);
+    cut_setup(0, '{entry(1, 3, 60), entry(1, 0, 90, 1)});
+    ids.delete();
+    for (int i = 0; i < 5; i++) begin
+      cut_offer(0, 0, 3, 20, 90, ids);
+      cut_offer(0, 3, 1, 500, 1000, ids);
+    end
+    cut_start(0);
+    cut_reset(0, 2, 200, 280, 1'b1, ids, "well inside a codeword of two profiles", mark, cut);
+
+    // small and large sdus of two profiles, and sdus longer than the queue
+    cut_setup(0, '{entry(1, 2, 60), entry(1, 1, 200, 1)});
+    ids.delete();
+    for (int i = 0; i < 4; i++) begin
+      cut_offer(0, 2, 4, 1, 60, ids);
+      cut_offer(0, 1, 1, 300, 1200, ids);
+    end
+    cut_start(0);
+    cut_reset(0, 3, 0, 4096, 1'b1, ids, "inside a frame of two profiles", mark, cut);
+    cut_setup(0, '{entry(2, 1, FULL, 1)});
+    ids.delete();
+    cut_offer(0, 1, 5, 1100, 3000, ids);
+    cut_start(0);
+    cut_reset(0, 3, cut_reach + 16, 4096, 1'b0, ids, "inside an SDU longer than the queue", mark, cut);
+
+    cut_logging = 1'b0;
+    check_counters(0);
+  endtask
+
   task automatic test_added_all();
     string names [] = '{"ingress_room", "reset_access", "reset_ready", "line_reset_arm", "arm_clear",
-                        "reset_outputs"};
+                        "reset_outputs", "line_reset_decided"};
     foreach (names[i]) begin
       if (i > 0) begin
         reset_checker_state();
@@ -749,6 +1123,7 @@
       "line_reset_arm": test_line_reset_arm();
       "arm_clear": test_arm_clear();
       "reset_outputs": test_reset_outputs();
+      "line_reset_decided": test_line_reset_decided();
       "added": test_added_all();
       default: fail($sformatf("unknown test %s", name));
     endcase
