@@ -1,6 +1,7 @@
 module tcf_builder (
   input  logic         clk,
   input  logic         reset,
+  input  logic         test_enable,
   input  logic         line_reset,
   input  logic         lit,
   output logic         entry_read,
@@ -22,6 +23,8 @@ module tcf_builder (
   output logic [3:0]   queue_discard,
   output logic [39:0]  discard_words,
   output logic [31:0]  untaken_words,
+  output logic [3:0]   queue_in_flight,
+  output logic [3:0]   queue_held,
   input  logic [31:0]  queue_level,
   input  logic [3:0]   queue_arrived,
   output logic         piece_valid,
@@ -63,6 +66,14 @@ module tcf_builder (
     logic        first;
     logic        close;
   } command_t;
+
+  typedef struct packed {
+    logic [1:0]  profile;
+    logic        last;
+    logic        begun;
+    logic        half;
+    logic [11:0] remaining;
+  } flight_t;
 
   // map walk
   walk_t      walk;
@@ -112,6 +123,19 @@ module tcf_builder (
   logic [8:0] second_words;
   logic [3:0] head_untaken;
   logic [3:0] second_untaken;
+
+  // steps taken by the stream whose header has not entered the align window
+  wire  [16:0] flight_entries [0:1];
+  flight_t     flight_next;
+  flight_t     flight_head;
+  flight_t     flight_second;
+  logic [1:0]  flight_count;
+  logic        flight_write_index;
+  logic        flight_read_index;
+  logic        flight_push;
+  logic        header_accepted;
+  logic [3:0]  head_flight;
+  logic [3:0]  second_flight;
 
   // selected profile views
   header_entry_t head_selected;
@@ -186,6 +210,9 @@ module tcf_builder (
 
   // read pipeline
   logic        stage1_valid;
+  logic        stage1_frame_header;
+  logic        stage1_step;
+  logic        stage2_frame_header;
   logic        stage1_header;
   logic        stage1_payload;
   logic        stage1_two;
@@ -507,8 +534,8 @@ module tcf_builder (
   // head frame positions, allocation and pops
   assign live = (walk == LOOP) || (walk == CLOSE);
 
-  // a line reset undoes the steps that the stream has not taken: their header entries and
-  // words return, and only the frame of a taken fragment is dropped
+  // a line reset undoes every step whose header has not entered the align window: its header
+  // entry and words return, and only a frame with a step past that point is dropped
   assign command_second = commands[!command_read_index];
   assign head_words = 9'((10'(command_head.half) + 10'(command_head.units) + 10'(command_head.last)) >> 1);
   assign second_words = 9'((10'(command_second.half) + 10'(command_second.units) + 10'(command_second.last)) >> 1);
@@ -521,8 +548,21 @@ module tcf_builder (
       head_untaken[q] = (command_count != 2'd0) && !command_head.idle && (command_head.profile == 2'(q));
       second_untaken[q] = (command_count == 2'd2) && !command_second.idle && (command_second.profile == 2'(q));
 
-      // position before the first step not taken
-      if (head_untaken[q]) begin
+      head_flight[q] = (flight_count != 2'd0) && (flight_head.profile == 2'(q));
+      second_flight[q] = (flight_count == 2'd2) && (flight_second.profile == 2'(q));
+      queue_in_flight[q] = head_flight[q] || second_flight[q];
+      queue_held[q] = stage2_valid && stage2_frame_header && stage1_valid && stage1_step && (stage1_profile == 2'(q));
+
+      // position before the first step whose header has not entered the align window
+      if (head_flight[q]) begin
+        sent_begun[q] = flight_head.begun;
+        sent_half[q] = flight_head.half;
+        sent_bytes[q] = flight_head.remaining;
+      end else if (second_flight[q]) begin
+        sent_begun[q] = flight_second.begun;
+        sent_half[q] = flight_second.half;
+        sent_bytes[q] = flight_second.remaining;
+      end else if (head_untaken[q]) begin
         sent_begun[q] = command_head.begun;
         sent_half[q] = command_head.half;
         sent_bytes[q] = command_head.remaining;
@@ -539,7 +579,7 @@ module tcf_builder (
       discard_now[q] = line_reset && sent_begun[q];
       discard_words[10 * q +: 10] = 10'((11'(sent_bytes[q][11:2]) + 11'(sent_bytes[q][1:0] != 2'd0) + 11'(sent_half[q]) + 11'd1) >> 1);
       untaken_words[8 * q +: 8] = (head_untaken[q] ? head_words[7:0] : 8'd0) + (second_untaken[q] ? second_words[7:0] : 8'd0);
-      header_release[q] = command_read && !line_reset && !command_head.idle && command_head.last && (command_head.profile == 2'(q));
+      header_release[q] = header_accepted && flight_head.last && (flight_head.profile == 2'(q));
     end
   end
 
@@ -601,6 +641,44 @@ module tcf_builder (
       command_count <= command_count + {1'b0, command_write} - {1'b0, command_read};
       command_write_index <= command_write_index ^ command_write;
       command_read_index <= command_read_index ^ command_read;
+    end
+  end
+
+  // steps in flight. each entry has a local clock gate opened only for the write to it
+  assign flight_push = command_read && !line_reset && !command_head.idle;
+  assign header_accepted = advance && stage2_valid && stage2_frame_header && !line_reset;
+  assign flight_next = '{profile: command_head.profile, last: command_head.last, begun: command_head.begun,
+                         half: command_head.half, remaining: command_head.remaining};
+  assign flight_head = flight_entries[flight_read_index];
+  assign flight_second = flight_entries[!flight_read_index];
+
+  for (genvar e = 0; e < 2; e++) begin : g_flight
+    logic        entry_clk;
+    logic [16:0] entry;
+
+    tcf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (flight_push && (flight_write_index == 1'(e))),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= flight_next;
+    end
+
+    assign flight_entries[e] = entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || line_reset) begin
+      flight_count <= '0;
+      flight_write_index <= 1'b0;
+      flight_read_index <= 1'b0;
+    end else begin
+      flight_count <= flight_count + {1'b0, flight_push} - {1'b0, header_accepted};
+      flight_write_index <= flight_write_index ^ flight_push;
+      flight_read_index <= flight_read_index ^ header_accepted;
     end
   end
 
@@ -678,6 +756,9 @@ module tcf_builder (
   always_ff @(posedge clk) begin
     if (advance) begin
       stage1_header <= slot_header;
+      stage1_frame_header <= slot_header && !stream_idle;
+      stage1_step <= slot_step;
+      stage2_frame_header <= stage1_frame_header;
       stage1_payload <= slot_payload;
       stage1_two <= slot_two;
       stage1_low <= slot_low;

@@ -80,6 +80,8 @@ module tcf_port #(
   logic [3:0]         queue_discard;
   logic [3:0][9:0]    discard_words;
   logic [3:0][7:0]    untaken_words;
+  logic [3:0]         queue_in_flight;
+  logic [3:0]         queue_held;
   logic [3:0]         queue_discarding;
   logic [3:0][7:0]    queue_level;
   logic [3:0]         queue_arrived;
@@ -245,6 +247,8 @@ module tcf_port #(
       .discard_words (discard_words[q]),
       .flush         (port_line_reset),
       .untaken_words (untaken_words[q]),
+      .in_flight     (queue_in_flight[q]),
+      .held          (queue_held[q]),
       .level         (queue_level[q]),
       .arrived       (queue_arrived[q]),
       .discarding    (queue_discarding[q])
@@ -285,6 +289,7 @@ module tcf_port #(
   tcf_builder u_builder (
     .clk              (builder_clk),
     .reset            (core_reset),
+    .test_enable      (scan_en),
     .line_reset       (port_line_reset),
     .lit              (lit),
     .entry_read       (entry_read),
@@ -306,6 +311,8 @@ module tcf_port #(
     .queue_discard    (queue_discard),
     .discard_words    (discard_words),
     .untaken_words    (untaken_words),
+    .queue_in_flight  (queue_in_flight),
+    .queue_held       (queue_held),
     .queue_level      (queue_level),
     .queue_arrived    (queue_arrived),
     .piece_valid      (piece_valid),

@@ -14,6 +14,8 @@ module tcf_queue (
   input  logic [9:0]  discard_words,
   input  logic        flush,
   input  logic [7:0]  untaken_words,
+  input  logic        in_flight,
+  input  logic        held,
   output logic [7:0]  level,
   output logic        arrived,
   output logic        discarding
@@ -53,16 +55,19 @@ module tcf_queue (
   end
 
   // free count from both pointers as they stand, not registered on the ingress gate, because
-  // that gate may be stopped while the builder empties the queue
-  assign write_free = 8'd128 - (write_pointer - read_pointer);
+  // that gate may be stopped while the builder empties the queue. a word read for a step whose
+  // header is not yet in the align window stays held, since a line reset reads it again
+  assign write_free = 8'd128 - (write_pointer - read_pointer) - {7'd0, held};
 
   // discard of a dropped frame, one word a cycle as the words arrive
   assign skip = (discard != 10'd0) && (alloc_pointer != write_pointer);
   assign discard_next = discard_load ? discard_words : discard - {9'd0, skip};
   assign discarding = discard != 10'd0;
 
-  // allocation and read pointers. a flush returns the words of steps not yet taken
-  assign alloc_pointer_next = alloc_pointer + (alloc_enable ? alloc_words : 8'd0) + {7'd0, skip} - (flush ? untaken_words : 8'd0);
+  // allocation and read pointers. a flush returns the words of every step whose header has not
+  // entered the align window: from the first such step in flight, else those not yet taken
+  assign alloc_pointer_next = (flush && in_flight) ? read_pointer - {7'd0, held} :
+                              alloc_pointer + (alloc_enable ? alloc_words : 8'd0) + {7'd0, skip} - (flush ? untaken_words : 8'd0);
   assign read_pointer_next = flush ? alloc_pointer_next : read_pointer + {7'd0, read_advance} + {7'd0, skip};
 
   // level and arrived are stale at the first edge after the builder gate opens. The builder
