@@ -3,8 +3,8 @@
 # ECO (flow/gate_eco_plan.tcl and flow/gate_eco.tcl), which does the same on the routed layout's
 # extraction for the gates that still pass the target there.
 #
-# A local gate (ICGx4 from synthesis) drives the 28 registers of a header store entry or the 33 of
-# a line FIFO slot half. Sign-off holds every register clock pin to 60 ps of slew at TT.
+# A local gate (ICGx4 from synthesis) drives the 28 registers of a header store entry, the 33 of
+# a line FIFO slot half or the 17 of a builder step record entry. Sign-off holds every register clock pin to 60 ps of slew at TT.
 
 set ::local_gate_sizes {ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 
