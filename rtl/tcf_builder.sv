@@ -63,6 +63,7 @@ module tcf_builder (
     logic [15:0] port_id;
     logic [1:0]  profile;
     logic        begun;
+    logic [7:0]  words;
     logic        first;
     logic        close;
   } command_t;
@@ -119,10 +120,10 @@ module tcf_builder (
   command_t   command_next;
   command_t   command_head;
   command_t   command_second;
-  logic [8:0] head_words;
-  logic [8:0] second_words;
+  logic [1:0] command_valid;
   logic [3:0] head_untaken;
   logic [3:0] second_untaken;
+  logic [3:0] entry_untaken [0:1];
 
   // steps taken by the stream whose header has not entered the align window
   wire  [16:0] flight_entries [0:1];
@@ -136,6 +137,7 @@ module tcf_builder (
   logic        header_accepted;
   logic [3:0]  head_flight;
   logic [3:0]  second_flight;
+  logic [1:0]  flight_valid;
 
   // selected profile views
   header_entry_t head_selected;
@@ -369,6 +371,7 @@ module tcf_builder (
   assign command_next.port_id = head_port;
   assign command_next.profile = profile;
   assign command_next.begun = begun;
+  assign command_next.words = issue_words;
   assign command_next.first = codeword_first;
   assign command_next.close = done;
 
@@ -537,8 +540,10 @@ module tcf_builder (
   // a line reset undoes every step whose header has not entered the align window: its header
   // entry and words return, and only a frame with a step past that point is dropped
   assign command_second = commands[!command_read_index];
-  assign head_words = 9'((10'(command_head.half) + 10'(command_head.units) + 10'(command_head.last)) >> 1);
-  assign second_words = 9'((10'(command_second.half) + 10'(command_second.units) + 10'(command_second.last)) >> 1);
+  assign command_valid[0] = (command_count == 2'd2) || ((command_count == 2'd1) && !command_read_index);
+  assign command_valid[1] = (command_count == 2'd2) || ((command_count == 2'd1) && command_read_index);
+  assign flight_valid[0] = (flight_count == 2'd2) || ((flight_count == 2'd1) && !flight_read_index);
+  assign flight_valid[1] = (flight_count == 2'd2) || ((flight_count == 2'd1) && flight_read_index);
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -550,7 +555,10 @@ module tcf_builder (
 
       head_flight[q] = (flight_count != 2'd0) && (flight_head.profile == 2'(q));
       second_flight[q] = (flight_count == 2'd2) && (flight_second.profile == 2'(q));
-      queue_in_flight[q] = head_flight[q] || second_flight[q];
+      entry_untaken[0][q] = command_valid[0] && !commands[0].idle && (commands[0].profile == 2'(q));
+      entry_untaken[1][q] = command_valid[1] && !commands[1].idle && (commands[1].profile == 2'(q));
+      queue_in_flight[q] = (flight_valid[0] && (flight_entries[0][16:15] == 2'(q))) ||
+                           (flight_valid[1] && (flight_entries[1][16:15] == 2'(q)));
       queue_held[q] = stage2_valid && stage2_frame_header && stage1_valid && stage1_step && (stage1_profile == 2'(q));
 
       // position before the first step whose header has not entered the align window
@@ -578,7 +586,7 @@ module tcf_builder (
 
       discard_now[q] = line_reset && sent_begun[q];
       discard_words[10 * q +: 10] = 10'((11'(sent_bytes[q][11:2]) + 11'(sent_bytes[q][1:0] != 2'd0) + 11'(sent_half[q]) + 11'd1) >> 1);
-      untaken_words[8 * q +: 8] = (head_untaken[q] ? head_words[7:0] : 8'd0) + (second_untaken[q] ? second_words[7:0] : 8'd0);
+      untaken_words[8 * q +: 8] = (entry_untaken[0][q] ? commands[0].words : 8'd0) + (entry_untaken[1][q] ? commands[1].words : 8'd0);
       header_release[q] = header_accepted && flight_head.last && (flight_head.profile == 2'(q));
     end
   end
@@ -800,11 +808,17 @@ module tcf_builder (
   // status
   assign idle = (walk == WAIT) && (command_count == 2'd0) && !stream_active && !stage1_valid && !stage2_valid && align_empty;
 
+  // the increment is kept apart from the enable, which comes late from the line FIFO's room,
+  // so that synthesis does not ripple the enable through the carry chain
+  (* keep *) logic [31:0] codeword_next;
+
+  assign codeword_next = codeword_count + 32'd1;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       codeword_count <= '0;
     end else if (codeword_written) begin
-      codeword_count <= codeword_count + 32'd1;
+      codeword_count <= codeword_next;
     end
   end
 

@@ -19,6 +19,7 @@ module tcf_header_fifo (
   logic [3:0]  write_pointer_next;
   logic [3:0]  read_pointer;
   logic [3:0]  read_pointer_next;
+  logic [3:0]  read_pointer_step;
   logic [3:0]  release_pointer;
   logic [3:0]  release_pointer_next;
   logic [2:0]  head_index;
@@ -61,15 +62,17 @@ module tcf_header_fifo (
 
   // read side
   assign release_pointer_next = release_pointer + {3'd0, read_release} + {3'd0, read_drop};
-  assign read_pointer_next = flush ? release_pointer_next : read_pointer + {3'd0, read_pop || read_drop};
+  assign read_pointer_step = read_pointer + {3'd0, read_pop || read_drop};
+  assign read_pointer_next = flush ? release_pointer_next : read_pointer_step;
 
   // a pop shows the following entry in its own cycle. a drop does not, since it comes only
   // with a line reset, when the head is not read, and this keeps the reset off the head mux
   assign head_index = read_pointer[2:0] + {2'd0, read_pop};
   assign head_entry = entries[head_index];
 
-  // read_count is stale at the first edge after the builder gate opens. The builder wakes
-  // waiting for a swap and reads the count only several edges later, so this is harmless
+  // read_count is stale at the first edge after the builder gate opens and after a flush. The
+  // builder waits for a swap then and reads the count only several edges later, so this is
+  // harmless
   always_ff @(posedge read_clk) begin
     if (reset) begin
       read_pointer <= '0;
@@ -78,7 +81,7 @@ module tcf_header_fifo (
     end else begin
       read_pointer <= read_pointer_next;
       release_pointer <= release_pointer_next;
-      read_count <= write_pointer - read_pointer_next;
+      read_count <= write_pointer - read_pointer_step;
     end
   end
 

@@ -26,6 +26,7 @@ module tcf_queue (
   logic [7:0] write_seen;
   logic [7:0] alloc_pointer;
   logic [7:0] alloc_pointer_next;
+  logic [7:0] alloc_pointer_step;
   logic [7:0] read_pointer;
   logic [7:0] read_pointer_next;
   logic [9:0] discard;
@@ -66,12 +67,14 @@ module tcf_queue (
 
   // allocation and read pointers. a flush returns the words of every step whose header has not
   // entered the align window: from the first such step in flight, else those not yet taken
-  assign alloc_pointer_next = (flush && in_flight) ? read_pointer - {7'd0, held} :
-                              alloc_pointer + (alloc_enable ? alloc_words : 8'd0) + {7'd0, skip} - (flush ? untaken_words : 8'd0);
+  assign alloc_pointer_step = alloc_pointer + (alloc_enable ? alloc_words : 8'd0) + {7'd0, skip};
+  assign alloc_pointer_next = !flush ? alloc_pointer_step :
+                              in_flight ? read_pointer - {7'd0, held} : alloc_pointer_step - untaken_words;
   assign read_pointer_next = flush ? alloc_pointer_next : read_pointer + {7'd0, read_advance} + {7'd0, skip};
 
-  // level and arrived are stale at the first edge after the builder gate opens. The builder
-  // wakes waiting for a swap and reads them only several edges later, so this is harmless
+  // level and arrived are stale at the first edge after the builder gate opens, and level is 0
+  // through a flush. The builder waits for a swap then and reads them only several edges later,
+  // so this is harmless
   always_ff @(posedge read_clk) begin
     if (reset) begin
       alloc_pointer <= '0;
@@ -85,7 +88,7 @@ module tcf_queue (
       read_pointer <= read_pointer_next;
       write_seen <= write_pointer;
       discard <= discard_next;
-      level <= (discard_next != 10'd0) ? 8'd0 : write_pointer - alloc_pointer_next;
+      level <= (flush || (discard - {9'd0, skip} != 10'd0)) ? 8'd0 : write_pointer - alloc_pointer_step;
       arrived <= (write_pointer != write_seen) && (discard == 10'd0) && !discard_load;
     end
   end
