@@ -518,3 +518,18 @@ test named for each fails on that RTL and passes on the mended one (``runs/verif
      - The arm is cleared at the edge at which RUNNING falls, from RUNNING's next value (commit
        cb17ec4).
      - test=arm_clear
+   * - DR-43
+     - high
+     - A line reset in the cycle after the first word of a codeword has left on the encoder port,
+       with SDUs of 460, 273, 387 and 319 bytes queued on one profile, loses SDUs 1 and 2 as well
+       as the rest of SDU 0, and the line next sends SDU 3. The walk pops a frame's header store
+       entry and allocates its queue words when it decides a step, up to two steps ahead of the
+       stream, and the flush moved each queue's read pointer to its allocation pointer and dropped
+       the frame at the walk's position. A step taken by the stream whose header was still in the
+       read stages was lost in the same way.
+     - Every step whose header has not entered the alignment window is undone. A record of each
+       taken step lasts until its header enters the window. The queue returns its pointers to
+       the first undone step, and the header store returns its read pointer to a release pointer
+       that passes an entry only when its frame's last header enters the window. The ingress counts
+       store room from the release pointer (commits 041e31a and e783da1).
+     - test=line_reset_decided

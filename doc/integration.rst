@@ -389,8 +389,9 @@ is in reset. The resets may be released in any order, and each may be applied al
      - The FIFO read side and the line output, and through a synchronizer the FIFO write side and
        the builder. The swap arm is cleared and strobes are ignored.
      - ``enc{p}_valid`` is 0. Queues, complete queued frames, RUNNING, CTRL, FLAGS and counters
-       keep their values, and the ingress and register port work as usual. The rest of each
-       partly sent frame is discarded, and the builder restarts at the next armed swap.
+       keep their values, and the ingress and register port work as usual. Each profile loses
+       the frames with words in the alignment window or the line FIFO and the rest of at most one
+       SDU. Later SDUs are sent whole, and the builder restarts at the next armed swap.
    * - reg_rst_n
      - The register port front end. ``cfg_ack`` is 0 and a handshake in flight ends.
      - The core_clk configuration is unchanged. A write that had already reached core_clk may be

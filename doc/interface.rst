@@ -136,7 +136,8 @@ word of an SDU.
 While the SDU's profile queue and header store have room, ing_ready stays high and the port accepts
 one word per core_clk cycle. A full profile queue (128 words) or a full header store (8 SDUs of that
 profile) stops the whole port until room appears, whatever the profile of later SDUs. An SDU longer
-than the queue is accepted as the builder makes room.
+than the queue is accepted as the builder makes room. A store entry is freed when the header of the
+SDU's last fragment enters the builder's alignment window.
 
 ing_ready falls two cycles after the first word that finds no room has transferred, so the port
 takes at most two words beyond the last word that has room: that word and the word offered in the
@@ -723,8 +724,8 @@ Requests that meet
        transfers in the first cycle with ing_ready high. The source starts again with the first
        word of an SDU.
    * - Ingress transfer during a line reset
-     - Accepted as usual, on an unlit port too. Words of a partly sent SDU are discarded as they
-       arrive, during the reset and after it, so they never fill the queue.
+     - Accepted as usual, on an unlit port too. Words of an SDU whose rest the reset drops are
+       discarded as they arrive, during the reset and after it, so they never fill the queue.
    * - Encoder port during a core or line reset
      - enc_valid falls as soon as line_rst_n falls. After core_rst_n falls, words already in the
        line FIFO are offered as usual until the FIFO's clear flag has crossed, and enc_valid falls

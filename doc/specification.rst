@@ -338,18 +338,32 @@ strobe mask, which starts with it.
      - The register port front end. cfg_ack is 0 and a handshake in flight ends.
      - The core_clk configuration is unchanged.
 
-A line reset discards the rest of every partly sent frame, which is a head frame with S > 0 or a
-frame whose fragment was in the builder when the reset came. Its header store entry and its
-payload words are dropped, including words that the ingress writes after the reset, and no part of
-it reaches the line. The loss is the rest of at most one SDU per profile, and the frames whose
-words were still in the line FIFO or the alignment window. Later SDUs are sent whole.
+A line reset empties the alignment window and the line FIFO, so the frames with words there are
+lost, the frame cut on the line among them. The builder undoes every step whose header had not yet
+entered the alignment window, whether the map walk had only decided it, the builder was reading it
+from the queue or its header waited in the read stages. The frame of an undone step keeps its
+header store entry and its payload words and is sent whole after the reset. A profile whose latest
+step to enter the window was not the last step of its frame drops that frame's rest: its header
+store entry and the payload words still to come, including words that the ingress writes after the
+reset. The loss of each profile is therefore the frames with words in the alignment window or the
+line FIFO and the rest of at most one SDU. Later SDUs are sent whole and in order.
 
-The builder drops the entry from its header store, which advances its read pointer without showing
-the following entry in the same cycle, as a pop does. The next entry appears one cycle later, and
-the head multiplexer stays free of the line reset. The queue of that profile takes the number of
-words still to come from the frame and skips them one a cycle as they arrive. Words of the frame
-that are already in the queue are skipped one a cycle as well, so a queue that was full regains
-room at one word a cycle, and ing_ready may fall for a few cycles meanwhile.
+The builder holds a record of each step from the moment it takes the step from its command queue
+until the step's header enters the window. There are at most two, and they and the two queued
+commands give each profile's position before its first undone step. At the first cycle of the line
+reset each profile queue returns its allocation and read pointers to the first word of that step,
+and each header store returns its read pointer to its release pointer. The release pointer passes
+an entry only when the header of its frame's last step enters the window, and the ingress counts
+room in the store from it, so an entry that the walk has popped is not written again while the pop
+can still be undone. For the same reason the queue's free count leaves out the one payload word
+that the builder may have read for a step whose header still waits in the last read stage.
+
+A dropped entry advances the header store's read pointer without showing the following entry in
+the same cycle, as a pop does. The next entry appears one cycle later, and the head multiplexer
+stays free of the line reset. The queue of that profile takes the number of words still to come
+from the frame and skips them one a cycle as they arrive. Words of the frame that are already in
+the queue are skipped one a cycle as well, so a queue that was full regains room at one word a
+cycle, and ing_ready may fall for a few cycles meanwhile.
 
 The line reset reaches the builder region even on an unlit port, because it is part of the builder
 gate's enable and is synchronized on the ungated branch. A queue that is still discarding also
@@ -461,12 +475,13 @@ are ``ICGx4_ASAP7_75t_L``.
 An SRAM clock pin loads about 25 fF, as much as 40 flops, so each SRAM clock pin gets a leaf buffer
 of its own, fed from the net of the nearest leaf of its region's tree.
 
-Each header store entry and each half of a line FIFO slot has a local clock gate below its
-regional gate: 128 gates of 28 flops in the header stores and 48 gates of 33 flops in the line
-FIFOs. A local gate's enable is the write to its entry or slot, and scan_en holds it open as it
-holds the regional gates. The entries then load without a hold multiplexer and draw no clock power
-between writes. The flow gives local gates the ``ICGx4_ASAP7_75t_SL`` cell, placed at the centroid
-of its registers, and builds no tree below a gate. The tree builder builds the local gates' tree of
+Each header store entry, each half of a line FIFO slot and each entry of the builder's step record
+has a local clock gate below its regional gate: 128 gates of 28 flops in the header stores, 48 gates
+of 33 flops in the line FIFOs and 8 gates of 17 flops in the builders. A local gate's enable is the
+write to its entry or slot, and scan_en holds it open as it holds the regional gates. The entries
+then load without a hold multiplexer and draw no clock power between writes. The flow gives local
+gates the ``ICGx4_ASAP7_75t_SL`` cell, placed at the centroid of its registers, and builds no tree
+below a gate. The tree builder builds the local gates' tree of
 each region apart from its registers' tree and balances the gates' registers against the others,
 so each regional gate feeds a buffer above the registers' tree, and the ungated branch has four
 stages from the root to match. A local gate's clock arrives about 50 ps before its registers'
@@ -1169,7 +1184,7 @@ RTL freeze
 
 The RTL was frozen at commit 66b6a46 for the routed layout of final-1. A later change to the RTL
 needs a reason from a report, a review finding or a failing test, and is recorded in Reghin-TCF
-design review. Eight commits have changed it since.
+design review. Ten commits have changed it since.
 
 .. list-table::
    :header-rows: 1
@@ -1214,6 +1229,12 @@ design review. Eight commits have changed it since.
    * - cb17ec4
      - The swap arm is cleared at the edge at which RUNNING falls (DR-42)
      - STATUS showed ARMED 1 with RUNNING 0 for one cycle (test=arm_clear)
+   * - 041e31a, e783da1
+     - A line reset undoes every builder step whose header has not entered the alignment window,
+       and a header store entry is released to the ingress only when its frame's last header
+       enters the window (DR-43)
+     - A line reset lost up to two whole SDUs of a profile that the walk had decided, beyond the
+       rest of the one being sent (test=line_reset_decided)
 
 Requirements
 ============
