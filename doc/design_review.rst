@@ -531,5 +531,5 @@ test named for each fails on that RTL and passes on the mended one (``runs/verif
        taken step lasts until its header enters the window. The queue returns its pointers to
        the first undone step, and the header store returns its read pointer to a release pointer
        that passes an entry only when its frame's last header enters the window. The ingress counts
-       store room from the release pointer (commits 041e31a and e783da1).
+       store room from the release pointer (commits 041e31a, e783da1 and 296794c).
      - test=line_reset_decided

@@ -1184,7 +1184,7 @@ RTL freeze
 
 The RTL was frozen at commit 66b6a46 for the routed layout of final-1. A later change to the RTL
 needs a reason from a report, a review finding or a failing test, and is recorded in Reghin-TCF
-design review. Ten commits have changed it since.
+design review. Eleven commits have changed it since.
 
 .. list-table::
    :header-rows: 1
@@ -1235,6 +1235,12 @@ design review. Ten commits have changed it since.
        enters the window (DR-43)
      - A line reset lost up to two whole SDUs of a profile that the walk had decided, beyond the
        rest of the one being sent (test=line_reset_decided)
+   * - 296794c
+     - The queue level and the store's read count are 0 or stale through a line reset, the rewind
+       logic is summed over the command entries, and the codeword counter's increment is kept
+       apart from its enable (DR-43)
+     - The placed layout of the mend missed core_clk setup by 141 ps on ideal clocks, 78 ps of it
+       on the rewind paths into the queue level and pointers
 
 Requirements
 ============
