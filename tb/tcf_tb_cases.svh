@@ -844,7 +844,7 @@
   // cut kinds: 0 the first header word of a codeword, 1 half a header, 2 the payload of a fragment
   // that ends its codeword, 3 any payload, each with low to high bytes of the frame beyond the line
   task automatic cut_reset(int p, int kind, int low, int high, bit mixed, int ids [$], string what,
-                           output int mark, output int cut);
+                           output int mark, output int cut, input int stall_cycles = 0);
     int line;
     int start;
     logic [31:0] head;
@@ -935,7 +935,16 @@
 
     strobe_period[p] = 0;
     strobe_req[p] = 0;
+
+    // the encoder holds the line at the cut while the builder fills the line fifo and stops. it
+    // is ready again after the reset, so the drain below ends within its map periods
+    if (stall_cycles > 0) begin
+      ready_mode[p] = 2;
+      wait_line(stall_cycles);
+    end
     line_reset_pulse($urandom_range(30, 20), allowance, 0.75);
+    if (stall_cycles > 0)
+      ready_mode[p] = 0;
     mark = cut_log_pid.size();
     serial = reset_serial[p];
     wait_line(8);
@@ -1097,6 +1106,15 @@
     cut_offer(0, 1, 5, 1100, 3000, ids);
     cut_start(0);
     cut_reset(0, 3, cut_reach + 16, 4096, 1'b0, ids, "inside an SDU longer than the queue", mark, cut);
+
+    // encoder stalls, and the line held at the cut until the builder stops behind a full fifo
+    cut_setup(0, '{entry(2, 3, 150, 1)});
+    ids.delete();
+    cut_offer(0, 3, 40, 1, 100, ids);
+    ready_mode[0] = 1;
+    ready_pct[0] = 50;
+    cut_start(0);
+    cut_reset(0, 3, 0, 4096, 1'b0, ids, "inside a small SDU with encoder stalls", mark, cut, 24);
 
     cut_logging = 1'b0;
     check_counters(0);
