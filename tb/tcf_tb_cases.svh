@@ -734,12 +734,13 @@
   int cut_budget [PROFILES];
   int cut_next_pid = 1;
   int cut_id_of [int];
-  int cut_log_pid [$];
-  bit cut_log_last [$];
-  int cut_log_pli [$];
+  int cut_log_pid [PORTS][$];
+  bit cut_log_last [PORTS][$];
+  int cut_log_pli [PORTS][$];
   bit cut_logging;
   bit cut_guard;
   int cut_errors;
+  int cut_later [$];
 
   // every data frame of the port, in line order
   task automatic cut_logger(int p);
@@ -751,9 +752,9 @@
       if (data_frames[p] != seen) begin
         if (data_frames[p] != seen + 1)
           fail($sformatf("bench: port %0d frame log missed %0d frames", p, data_frames[p] - seen - 1));
-        cut_log_pid.push_back(int'(cw_header[p][47:32]));
-        cut_log_last.push_back(cw_header[p][13]);
-        cut_log_pli.push_back(int'(cw_header[p][63:50]));
+        cut_log_pid[p].push_back(int'(cw_header[p][47:32]));
+        cut_log_last[p].push_back(cw_header[p][13]);
+        cut_log_pli[p].push_back(int'(cw_header[p][63:50]));
         seen = data_frames[p];
       end
       // one lost sdu puts every later frame out of step with the reassembler, so it stops at the
@@ -765,11 +766,17 @@
     end
   endtask
 
-  function automatic int cut_sdu(int p, int q, int length);
+  function automatic int cut_new(int q, int length);
     int id;
     id = new_sdu(q, length, 16'(cut_next_pid));
     cut_id_of[cut_next_pid] = id;
     cut_next_pid++;
+    return id;
+  endfunction
+
+  function automatic int cut_sdu(int p, int q, int length);
+    int id;
+    id = cut_new(q, length);
     offer_sdu(p, id);
     return id;
   endfunction
@@ -905,10 +912,11 @@
           found = 1'b0;
       end
     end
-    mark = cut_log_pid.size();
+    mark = cut_log_pid[p].size();
     cut = -1;
     if (!found) begin
       fail($sformatf("bench: port %0d never reached a line reset %s", p, what));
+      cut_later.delete();
       wait_drained(1 << p, 40 * period);
       strobe_period[p] = 0;
       wait_quiet(1 << p, 300, 4 * period);
@@ -945,7 +953,10 @@
     line_reset_pulse($urandom_range(30, 20), allowance, 0.75);
     if (stall_cycles > 0)
       ready_mode[p] = 0;
-    mark = cut_log_pid.size();
+    foreach (cut_later[i])
+      offer_sdu(p, cut_later[i]);
+    cut_later.delete();
+    mark = cut_log_pid[p].size();
     serial = reset_serial[p];
     wait_line(8);
     strobe(p);
@@ -954,12 +965,12 @@
 
     // drain until no data frame has come for three map periods, and after an error start the
     // checker afresh
-    logged = cut_log_pid.size();
+    logged = cut_log_pid[p].size();
     count = 0;
     while (count < 3 * period && (!reassembly_on[p] || port_busy(p))) begin
       @(negedge line_clk);
-      count = (cut_log_pid.size() == logged) ? count + 1 : 0;
-      logged = cut_log_pid.size();
+      count = (cut_log_pid[p].size() == logged) ? count + 1 : 0;
+      logged = cut_log_pid[p].size();
     end
     if (reassembly_on[p])
       wait_drained(1 << p, 8);
@@ -992,13 +1003,13 @@
       earlier = 1'b0;
       after = 1'b0;
       seen = 1'b0;
-      foreach (cut_log_pid[k])
-        if (cut_log_pid[k] == pid) begin
+      foreach (cut_log_pid[p][k])
+        if (cut_log_pid[p][k] == pid) begin
           if (k < mark)
-            earlier |= cut_log_last[k];
+            earlier |= cut_log_last[p][k];
           else begin
             seen = 1'b1;
-            after |= cut_log_last[k];
+            after |= cut_log_last[p][k];
           end
         end
       if (earlier)
@@ -1015,6 +1026,36 @@
         fail($sformatf("port %0d line reset %s: profile %0d lost SDUs%s, at most %0d allowed", p, what, k, text[k], allowed[k]));
   endtask
 
+  // the last frame of a codeword and the first step of the next codeword, which is of another
+  // profile, with the line held until the builder stops. the builder stops with the header that
+  // starts cut_reach - 4 bytes past the line waiting to enter the window, so a gap of 4 leaves
+  // both steps undone and a gap of 12 only the second
+  task automatic step_pair_round(int p, int first, int second, int gap, string what);
+    int ids [$];
+    int mark;
+    int cut;
+    cut_setup(p, '{entry(1, first, 60), entry(1, second, 60, 1)});
+
+    // a line reset of the idle port first, so that the round's first step takes the first of the
+    // two step records
+    line_reset_pulse(20, 0);
+    wait_line(8);
+
+    ids.push_back(cut_sdu(p, first, 4));
+    ids.push_back(cut_sdu(p, first, 448));
+    ids.push_back(cut_sdu(p, first, 4));
+    ids.push_back(cut_sdu(p, second, 900));
+    ids.push_back(cut_sdu(p, second, 40));
+
+    // later sdus of both profiles, offered once the reset has ended
+    cut_later.push_back(cut_new(second, 60));
+    cut_later.push_back(cut_new(first, 20));
+    cut_start(p);
+    cut_reset(p, 3, cut_reach - gap, cut_reach - gap, 1'b0, ids, what, mark, cut, 24);
+    if (cut != 1)
+      fail($sformatf("bench: port %0d line reset %s cuts SDU %0d, expected SDU 1", p, what, cut));
+  endtask
+
   task automatic test_line_reset_decided();
     logic [31:0] value;
     int ids [$];
@@ -1026,9 +1067,11 @@
     cut_reach = 8 * (int'(value[7:0]) + 3);
     cut_logging = 1'b1;
     cut_guard = 1'b0;
-    fork
-      cut_logger(0);
-    join_none
+    for (int i = 0; i < PORTS; i++)
+      fork
+        automatic int p = i;
+        cut_logger(p);
+      join_none
 
     // the first header word on the line, then the reset
     q = $urandom_range(PROFILES - 1);
@@ -1046,51 +1089,51 @@
     if (cut != 0)
       fail($sformatf("bench: port 0 first header word on the line is not that of SDU 0 but of SDU %0d", cut));
     first = -1;
-    if (cut_log_pid.size() > mark && cut_id_of.exists(cut_log_pid[mark]))
-      first = cut_index(ids, cut_id_of[cut_log_pid[mark]]);
+    if (cut_log_pid[0].size() > mark && cut_id_of.exists(cut_log_pid[0][mark]))
+      first = cut_index(ids, cut_id_of[cut_log_pid[0][mark]]);
     if (first < 0)
       fail("port 0 sends none of the SDUs first after a line reset after the first header word, expected SDU 1 whole");
-    else if (first != 1 || !cut_log_last[mark] || cut_log_pli[mark] != 273)
+    else if (first != 1 || !cut_log_last[0][mark] || cut_log_pli[0][mark] != 273)
       fail($sformatf("port 0 first frame after a line reset after the first header word is SDU %0d (PLI %0d LF %0d), expected SDU 1 whole (PLI 273 LF 1)",
-                     first, cut_log_pli[mark], cut_log_last[mark]));
+                     first, cut_log_pli[0][mark], cut_log_last[0][mark]));
 
     // half a header on the line
-    cut_setup(0, '{entry(3, 0, FULL, 1)});
+    cut_setup(1, '{entry(3, 1, FULL, 1)});
     ids.delete();
-    cut_offer(0, 0, 10, 200, 1000, ids);
-    cut_start(0);
-    cut_reset(0, 1, cut_reach + 16, 4096, 1'b0, ids, "inside a header of a large SDU", mark, cut);
-    cut_setup(0, '{entry(2, 1, 150, 1)});
+    cut_offer(1, 1, 10, 200, 1000, ids);
+    cut_start(1);
+    cut_reset(1, 1, cut_reach + 16, 4096, 1'b0, ids, "inside a header of a large SDU", mark, cut);
+    cut_setup(2, '{entry(2, 3, 150, 1)});
     ids.delete();
-    cut_offer(0, 1, 40, 1, 100, ids);
-    cut_start(0);
-    cut_reset(0, 1, 0, 4096, 1'b0, ids, "inside a header of a small SDU", mark, cut);
+    cut_offer(2, 3, 40, 1, 100, ids);
+    cut_start(2);
+    cut_reset(2, 1, 0, 4096, 1'b0, ids, "inside a header of a small SDU", mark, cut);
 
     // a fragment on the line whose tail the walk has placed in the next codeword
-    cut_setup(0, '{entry(4, 2, 100, 1)});
+    cut_setup(1, '{entry(4, 3, 100, 1)});
     ids.delete();
-    cut_offer(0, 2, 12, 300, 900, ids);
-    cut_start(0);
-    cut_reset(0, 2, cut_reach + 16, cut_reach + 64, 1'b0, ids, "inside a fragment with its tail decided", mark, cut);
+    cut_offer(1, 3, 12, 300, 900, ids);
+    cut_start(1);
+    cut_reset(1, 2, cut_reach + 16, cut_reach + 64, 1'b0, ids, "inside a fragment with its tail decided", mark, cut);
 
     // two profiles in one map, the next codeword's steps decided while the last fragment of the
     // codeword before is on the line
-    cut_setup(0, '{entry(1, 3, 60), entry(1, 0, 90, 1)});
+    cut_setup(2, '{entry(1, 1, 60), entry(1, 2, 90, 1)});
     ids.delete();
     for (int i = 0; i < 5; i++) begin
-      cut_offer(0, 0, 3, 20, 90, ids);
-      cut_offer(0, 3, 1, 500, 1000, ids);
+      cut_offer(2, 2, 3, 20, 90, ids);
+      cut_offer(2, 1, 1, 500, 1000, ids);
     end
-    cut_start(0);
-    cut_reset(0, 2, cut_reach + 16, cut_reach + 64, 1'b1, ids, "near the end of a codeword of two profiles", mark, cut);
-    cut_setup(0, '{entry(1, 3, 60), entry(1, 0, 90, 1)});
+    cut_start(2);
+    cut_reset(2, 2, cut_reach + 16, cut_reach + 64, 1'b1, ids, "near the end of a codeword of two profiles", mark, cut);
+    cut_setup(3, '{entry(1, 2, 60), entry(1, 3, 90, 1)});
     ids.delete();
     for (int i = 0; i < 5; i++) begin
-      cut_offer(0, 0, 3, 20, 90, ids);
-      cut_offer(0, 3, 1, 500, 1000, ids);
+      cut_offer(3, 3, 3, 20, 90, ids);
+      cut_offer(3, 2, 1, 500, 1000, ids);
     end
-    cut_start(0);
-    cut_reset(0, 2, 200, 280, 1'b1, ids, "well inside a codeword of two profiles", mark, cut);
+    cut_start(3);
+    cut_reset(3, 2, 200, 280, 1'b1, ids, "well inside a codeword of two profiles", mark, cut);
 
     // small and large sdus of two profiles, and sdus longer than the queue
     cut_setup(0, '{entry(1, 2, 60), entry(1, 1, 200, 1)});
@@ -1101,23 +1144,28 @@
     end
     cut_start(0);
     cut_reset(0, 3, 0, 4096, 1'b1, ids, "inside a frame of two profiles", mark, cut);
-    cut_setup(0, '{entry(2, 1, FULL, 1)});
+    cut_setup(3, '{entry(2, 0, FULL, 1)});
     ids.delete();
-    cut_offer(0, 1, 5, 1100, 3000, ids);
-    cut_start(0);
-    cut_reset(0, 3, cut_reach + 16, 4096, 1'b0, ids, "inside an SDU longer than the queue", mark, cut);
+    cut_offer(3, 0, 5, 1100, 3000, ids);
+    cut_start(3);
+    cut_reset(3, 3, cut_reach + 16, 4096, 1'b0, ids, "inside an SDU longer than the queue", mark, cut);
 
     // encoder stalls, and the line held at the cut until the builder stops behind a full fifo
-    cut_setup(0, '{entry(2, 3, 150, 1)});
+    cut_setup(2, '{entry(2, 1, 150, 1)});
     ids.delete();
-    cut_offer(0, 3, 40, 1, 100, ids);
-    ready_mode[0] = 1;
-    ready_pct[0] = 50;
-    cut_start(0);
-    cut_reset(0, 3, 0, 4096, 1'b0, ids, "inside a small SDU with encoder stalls", mark, cut, 24);
+    cut_offer(2, 1, 40, 1, 100, ids);
+    ready_mode[2] = 1;
+    ready_pct[2] = 50;
+    cut_start(2);
+    cut_reset(2, 3, 0, 4096, 1'b0, ids, "inside a small SDU with encoder stalls", mark, cut, 24);
+
+    // a codeword's short last frame and the next codeword's first step
+    step_pair_round(3, 0, 3, 4, "with two steps of two profiles in flight");
+    step_pair_round(3, 1, 2, 12, "with one step in flight and an earlier one of another profile in the window");
 
     cut_logging = 1'b0;
-    check_counters(0);
+    for (int p = 0; p < PORTS; p++)
+      check_counters(p);
   endtask
 
   task automatic test_added_all();
