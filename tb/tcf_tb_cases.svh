@@ -1159,8 +1159,10 @@
     cut_start(2);
     cut_reset(2, 3, 0, 4096, 1'b0, ids, "inside a small SDU with encoder stalls", mark, cut, 24);
 
-    // a codeword's short last frame and the next codeword's first step
+    // a codeword's short last frame and the next codeword's first step. the later of two step
+    // records is matched to each profile by its own compare, so profiles 3 and 0 both take it
     step_pair_round(3, 0, 3, 4, "with two steps of two profiles in flight");
+    step_pair_round(3, 3, 0, 4, "with two steps in flight, the later of profile 0");
     step_pair_round(3, 1, 2, 12, "with one step in flight and an earlier one of another profile in the window");
 
     cut_logging = 1'b0;
