@@ -151,7 +151,7 @@ Test cases
        ``tests/scan/run.sh`` runs it.
      - TCF-CK-03
    * - test=added (TC-15)
-     - Runs six tests in turn, each also selectable by its own name. ingress_room offers a
+     - Runs seven tests in turn, each also selectable by its own name. ingress_room offers a
        512-byte SDU after its profile's full header store (eight 8-byte SDUs) or full queue (128
        words) has drained during 2,000 idle cycles, and expects 64 words in 64 cycles with
        ing_ready high. reset_access raises a read of CTRL or ID or a write of SCRATCH 1 to 52 ns
@@ -170,7 +170,20 @@ Test cases
        codeword, and reg_rst_n at thirteen phases of reg_clk while a read is acknowledged and
        cfg_req is still high. enc_valid and cfg_ack must be 0 at every edge of their resets, the
        first included. After each reset SCRATCH and ID read correctly and codewords start again,
-       and at the end whole SDUs cross every port.
+       and at the end whole SDUs cross every port. line_reset_decided queues SDUs of 460, 273, 387
+       and 319 bytes on one profile of an unlit port whose banks each hold one entry of budget
+       228, lights it and holds line_rst_n low for 20 to 30 line_clk cycles from the cycle after
+       the first header word has left on the encoder port. Only SDU 0 may be lost, and SDU 1 must
+       be the first frame after the reset, whole, with the rest in order. Ten more line resets,
+       each followed by a strobe and a drain, rotate over the ports and profiles: inside a header
+       of a large and of a small SDU, inside a fragment whose tail is decided, near the end and
+       well inside a codeword of a two-profile map, inside a frame of a two-profile map, inside an
+       SDU longer than the queue, inside a small SDU after the encoder has held ready low for 24
+       cycles, and twice after a codeword that ends with a 4-byte frame of one profile before a
+       900-byte SDU of another, so that two steps of two profiles are in flight or one is in flight
+       beside a stale record. A profile may lose the SDU cut on the line and the SDUs that can
+       start within FIFO_DEPTH + 3 words of the cut, any other profile only the rest of an SDU of
+       which a fragment was sent, and no SDU cut by the reset may reach the line again.
      - TCF-IN-01, TCF-RS-01, TCF-RS-02, TCF-RS-03, TCF-RS-04, TCF-RG-02, TCF-LT-01, TCF-MP-04
 
 Directed cases
@@ -298,7 +311,7 @@ with random contents.
      - Result
    * - Sign-off lock, design and bench
      - pass
-     - Pass (3, 14 and 17 items). All eleven runs end with BENCH PASS.
+     - Pass (3, 14 and 18 items). All twelve runs end with BENCH PASS.
    * - ``codeword_line_cycles``
      - at most 228
      - 228
@@ -307,13 +320,13 @@ with random contents.
      - 64
    * - Line coverage
      - 90%
-     - 99.3% (730 of 735)
+     - 99.4% (776 of 781)
    * - Branch coverage
      - 90%
-     - 98.4% (311 of 316)
+     - 98.5% (325 of 330)
    * - Mutants caught, all modules
      - 26 of 30
-     - 30 of 30
+     - 29 of 30
    * - Mutants caught, control logic
      - 14 of 20
      - 18 of 20
@@ -330,13 +343,11 @@ with random contents.
      - every chain shifts
      - No result yet. ``make signoff`` runs it on the layout of release run final-4.
 
-The results above the last two rows come from CI run ci-6, on a clean clone of commit ee7b37b, whose RTL is that of
-commit b15109c and has not changed since. It ran ``signoff run signoff/reghin_tcf.toml --only
-lock,design,bench,coverage,mutants``, and the five checks took 8.7 minutes. The bench runs at the
-default ``FIFO_DEPTH`` of 6. The line FIFO unit bench (``tests/unit/run.sh``) and the four-state
-check (``tests/four_state/run.sh``) passed in the same run. Run verify-5 had given the same mutant
-figures and survivors on the RTL of commit c14d47e, before the change of DR-37, with 99.3% of lines
-(732 of 737) and 98.4% of branches (311 of 316).
+The lock, design, bench, coverage and mutant results come from run verify-7 on the RTL of
+296794c with the tests of b86c832 (``signoff run signoff/reghin_tcf.toml --only
+lock,design,bench,coverage,mutants`` for coverage, ``--only bench,mutants`` for the mutants). The
+bench runs at the default ``FIFO_DEPTH`` of 6. The line FIFO unit bench and the four-state check
+results are those of run ci-6, and ``make signoff`` repeats both for each release.
 
 Two survivors of the draw at commit e504f14 are caught since commit eab3e41. With the clock
 inverted at port 1's map SRAM of bank 0, the bank reads on the falling edge. A host read of the
@@ -355,15 +366,17 @@ seeds. With the fault moved to ports 1, 2 and 3, the line_reset run failed under
 the five seeds.
 
 The draw depends on the RTL, so a mutant number of release 1.1 does not name the same change now.
-Two control mutants survive in runs verify-6 and signoff-14 on the RTL of release 1.3, the same
-changes as in runs ci-6 and verify-5. Mutant 92 is the same change as release 1.1's survivor 92,
-and mutant 105 (104 in ci-6 and verify-5) is release 1.1's survivor 103. The other two survivors of
-release 1.1, the inverted clock of port 3's builder gate (13) and the LOAD case of the builder walk
-(109), are not among the survivors of this draw. No survivor lies in the local gate code. In run
-verify-5 two mutants fell on the header store gates, an enable stuck at 0 (9) and an inverted entry
-decode of an enable (101), and test=short_sdus caught both. None fell on a line FIFO gate.
+Three mutants survive in run verify-7 on the RTL of release v1.4. Mutant 92 is the same change as
+release 1.1's survivor 92, and mutant 106 (105 in release 1.3's draw) is release 1.1's survivor
+103. Mutant 27 falls on the builder's step records. Two other mutants there survived the first
+form of test=line_reset_decided, which ran its line resets on port 0 only: port 1's profile 3
+never dropping the rest of a begun frame (100), and port 3's second record never giving the
+position of profile 0 (28). The test now rotates its rounds over the ports and profiles and puts
+profile 0 in the second record, and both mutants fail it. In a copy of the RTL with each fault made
+by hand, 100 failed under seeds 1 to 5 and 28 under 51 runs over eight seeds and 37 start offsets,
+and sign-off's own mutant run catches both.
 
-.. list-table:: Mutants that survive in run signoff-14
+.. list-table:: Mutants that survive in run verify-7
    :header-rows: 1
    :widths: 10 40 50
 
@@ -379,7 +392,7 @@ decode of an enable (101), and test=short_sdus caught both. None fell on a line 
        before the read side resumes. The port traces of all eleven runs match the RTL's cycle for
        cycle. The lost cycle of margin between pointer and acknowledge matters only for
        metastability, which the simulation does not model.
-   * - 105
+   * - 106
      - Compare ``SLOT_BITS'(s) < write_slot_seen`` of slot_filled stuck at 1 in port 3's line
        FIFO.
      - A stale last flag in slot 0 may release a codeword's first word before its last word is
@@ -388,11 +401,23 @@ decode of an enable (101), and test=short_sdus caught both. None fell on a line 
        SDUs of 1 to 1,500 bytes and the fault in all four ports, sent 51,840 codewords without a
        gap, some of them released with one word in the FIFO. Only the first word of such a
        codeword leaves earlier, which the specification leaves free.
+   * - 27
+     - ``!flight_read_index`` stuck at 1 in the valid flag of step record entry 0 of port 3's
+       builder, so a stale entry 0 counts as held while entry 1 holds the only record.
+     - The fault only marks the stale entry's profile as having a step in flight, which matters
+       only at a line reset, where the queue then returns its pointers to the read pointer. Entry 1
+       is written only after the stream has issued every read of the step in entry 0, and no
+       later step of that profile can be in flight, since it would sit in entry 0. The read
+       pointer then equals the allocation pointer less the words not taken, which is where the
+       queue returns without the fault. A copy of the RTL with the fault made by hand gave the
+       same port traces as the RTL in every bench run for seeds 1 to 3, which spent 3,853 builder
+       cycles in that state. This rests on reasoning and simulation, not on a proof.
 
-These reasons were worked out on the RTL of release 1.1, where run verify-4 applied each mutant by
-hand to a copy of the RTL and ran the bench with seeds 1 to 4, on the drawn port and on all four
-ports, and found no difference at any port. The local gates changed only the slot registers of the
-line FIFO, and the logic of read_code and slot_filled is the same as in release 1.1. The trials by
+The reasons for 92 and 106 were worked out on the RTL of release 1.1, where run verify-4 applied
+each mutant by hand to a copy of the RTL and ran the bench with seeds 1 to 4, on the drawn port and
+on all four ports, and found no difference at any port. The local gates changed only the slot
+registers of the line FIFO, and the logic of read_code and slot_filled is the same as in release
+1.1. The trials by
 hand were not repeated on the current RTL.
 
 The scan shift simulation passed on the placement of the first full flow run (RTL of commit
