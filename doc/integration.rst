@@ -6,7 +6,10 @@ Reghin-TCF integration notes
 between the queue manager on its west edge and the four encoders on its east edge, and carries the
 upstream receiver's 272-bit bus from its south edge to its north edge. Its ports and registers are
 given in Reghin-TCF interface, and its behaviour in Reghin-TCF specification. Release v1.3 is
-signed off. The open items stand in the README, and every figure below names the run that made it.
+signed off. The RTL described in those documents is that of release v1.4, whose line reset keeps
+every SDU that had not reached the alignment window (Reghin-TCF specification, Resets), and which
+has no signed-off layout yet. The open items stand in the README, and every figure below names the
+run that made it.
 
 The released layout is the gate ECO's database of run final-7 (release v1.3), whose ``make signoff``
 made and load-checked its views. The power figures below are final-7's. The port slack comparison,
