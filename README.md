@@ -39,6 +39,13 @@ status and four-state checks and the sign-off run were made again.
 - signoff-16 (`signoff run signoff/reghin_tcf.toml --release`, at 71927a1, beside
   signoff-15): `SIGNOFF PASS reghin_tcf`, 29 checks passed under the release bars.
 
+**Release v1.4 is not signed off.** The RTL and tests at the head of the branch are those of
+release v1.4, which mends the SDUs that a line reset lost beyond the specified bound (design review
+DR-43, runs/verify-7.rst). Their layout run, final-8, reached a routed layout with no route marker.
+Its ECO stage repaired hold but left 87 route markers after a pin without access point, and the run
+was stopped while the gate ECO routed them again (runs/closure-7.rst). It has no sign-off result. `make signoff` at the
+head runs it again from the start. Release v1.3's layout is built from 71927a1 as below.
+
 Every figure below comes from final-7 and its sign-off run signoff-14, unless the row names
 another run. The layout checks of signoff-13 gave the same figures. The run table is runs/runs.csv,
 each run has a short record under runs/, runs/closure-6.rst follows final-7 stage by stage,
@@ -97,6 +104,7 @@ branch, so a release is identified by this table and not by its tag.
 | v1.1 | 7b36b47 (named as released at 9ac7a42) | final-3, ECO stage eco-10 | SIGNOFF PASS in signoff-3, signoff-4 and signoff-5 (`--release`) | 160.6 mW, 129.7 mW of it in the SRAM macros and 30.9 mW in the logic |
 | v1.2 | 0e9a2bb (the flow ran at 1c09ce8, whose flow inputs are the same) | final-6, ECO stage eco-12, gate ECO gate-eco-2 | SIGNOFF PASS in signoff-10, signoff-11 and signoff-12 (`--release`) | 154.18 mW, 129.72 mW of it in the SRAM macros and 24.46 mW in the logic |
 | v1.3 | 71927a1 (the flow ran at 873fde7, whose flow inputs are the same) | final-7, ECO stage eco-17, gate ECO gate-eco-3 | SIGNOFF PASS in signoff-14, signoff-15 and signoff-16 (`--release`) | 152.52 mW, 128.36 mW of it in the SRAM macros and 24.15 mW in the logic |
+| v1.4 | not released; the flow of final-8 ran at cb4fcc8 (RTL of 296794c) | final-8, stopped in its gate ECO | not signed off; no sign-off run | not measured |
 
 Release v1.2's first run, final-4 (a821c47 to 3986ba2), was not signed off: its local clock gates
 missed the clock pin slew limit (103.5 ps at TT after the ECO stage, 82.2 ps after a gate ECO on
@@ -136,8 +144,9 @@ The RTL was frozen at commit 66b6a46 and changed at 3a4de35, for the counter rea
 the four port line-reset registers, for release v1.2 at c14d47e and b15109c, for the local clock
 gates of the header stores and the line FIFO storage (design review DR-25 to DR-37), and for
 release v1.3 at 19559c8, dec5ca2, 0ed28d9, 58f40bb, 03a95dd and cb17ec4, for five faults of
-release v1.2 (design review DR-38 to DR-42). The specification's freeze section lists each change
-with its reason.
+release v1.2 (design review DR-38 to DR-42), and for release v1.4 at 041e31a, e783da1 and 296794c,
+for the SDUs that a line reset lost beyond the specified bound (DR-43). The specification's freeze
+section lists each change with its reason.
 
 Closed:
 - Specification, interface document, integration notes, design review and verification plan
@@ -147,9 +156,17 @@ Closed:
   which CODEWORD_COUNT counts, a queue's room after a line reset, the shortest reset and the
   resets after a scan shift, and the outcome of a register access that meets a core reset.
 - The whole RTL at full size, a reference model with 17 generated directed cases, and a
-  self-checking testbench of twelve runs. The twelfth, test=added, runs the six tests of
-  tb/tcf_tb_cases.svh, each of which fails on the RTL of release v1.2 (runs/verify-6.rst).
-  Sign-off's lock, design, bench, coverage and mutant checks pass, and run in CI.
+  self-checking testbench of twelve runs. The twelfth, test=added, runs the seven tests of
+  tb/tcf_tb_cases.svh. Six of them fail on the RTL of release v1.2 (runs/verify-6.rst), and
+  line_reset_decided fails on the RTL of release v1.3 (runs/verify-7.rst). Sign-off's lock,
+  design, bench, coverage and mutant checks pass, and run in CI.
+- A line reset loses only what the specification allows (Resets): the frames with words in the
+  alignment window or the line FIFO, and the rest of at most one SDU a profile. The builder undoes
+  every step whose header has not entered the alignment window, and the header stores release an
+  entry to the ingress only when its frame's last header has entered it (DR-43). On release
+  v1.3's RTL, line_reset_decided lost SDUs 1 and 2 of the reported case and failed 14 times a
+  seed. A stress bench outside the repository applied about 114,000 line resets on all four ports
+  with no loss beyond the bound (runs/verify-7.rst).
 - The line FIFO unit bench at depths 6, 8 and 12, the four-state reset check in Icarus, and the
   scan shift simulation of all 16 chains on the released netlist.
 - The flow from synthesis to the released layout, with every class of final-1's and final-2's
@@ -178,6 +195,14 @@ Closed:
 - The hand-off views, built by `make signoff`, and the integration notes.
 
 Open:
+- Release v1.4 has no signed-off layout. final-8 placed the mended RTL at 56% (66,783 cells at
+  synthesis), met the tree and global route repair margins and routed with no marker, with +5.5
+  ps of setup and -14.2 ps of hold as the ECO stage read it. Its global route took the
+  non-default rule off one trunk net to end without overflow. The ECO stage's router stopped on a
+  pin without access point (DRT-1231) again, and its retry left 87 markers. The run was stopped
+  while the gate ECO's path that routes such markers again ran for the first time
+  (runs/closure-7.rst). The trunk report, the power of about 290 more registers (136
+  of them behind eight new local gates) and every sign-off figure of v1.4 are unknown.
 - signoff/pending holds the block's size (61,341 cells at synthesis of release v1.3, against the
   50,000 of the plan, which the specification corrects).
 - The margins of release v1.3 are thin in three places: the logic power goal is met by 0.85 mW,
@@ -195,14 +220,22 @@ Open:
   simulation (test=reset_ready and test=reset_outputs). The stage of margin of DR-41 and the held
   read data of DR-39 rest on the design review's reasoning, since RTL simulation has no
   metastability.
-- The cause of DRT-1231 (no access point), which stopped the ECO stage's router on final-4 and
-  final-6 on pins that no change came near, is not found, nor why the retry on final-6 settled at
-  98 markers (runs/closure-5.rst). On final-7 the router did not stop. The ECO stage counts the
-  markers it leaves, and the gate ECO routes again any that remain (flow/route_markers.tcl,
-  tests/route_markers). The gate ECO's path for markers with no gate to change has not run.
-- Two mutants survive the current draw (92 and 105), the changes that runs/verify-4.rst explains on
-  the RTL of release 1.1 (doc/verification.rst); the trials by hand were not repeated on the
-  current RTL.
+- The cause of DRT-1231 (no access point), which stopped the ECO stage's router on final-4,
+  final-6 and final-8 on pins that no change came near, is not found, nor why the retries settled
+  at 98 and 87 markers (runs/closure-5.rst, runs/closure-7.rst). On final-7 the router did not
+  stop. The ECO stage counts the markers it leaves, and the gate ECO routes again any that remain
+  (flow/route_markers.tcl, tests/route_markers). The gate ECO's path for markers with no gate to
+  change first ran on final-8 and was stopped before its router ended.
+- Three mutants survive the current draw. 92 and 106 are the changes that runs/verify-4.rst
+  explains on the RTL of release 1.1, and the trials by hand were not repeated on the current RTL.
+  27, a stale step record counted as held in port 3's builder, changes no output by the reasoning
+  in the verification plan and in bench runs with the fault made by hand, but no proof was run.
+- The testbench's loss checker takes one allowance a port, so line_reset_decided bounds each
+  profile's loss with its own frame log, and bounds the alignment window's and line FIFO's share
+  from above (FIFO_DEPTH + 3 words from the cut). A line reset together with a core reset or a
+  change of LIT, zero-length SDUs under stress and map updates during the resets are not tested.
+- test=added ends at 268.3 us in the bench and at 285.8 us in sign-off's mutant build, against
+  the bench's watchdog of 300 us, which leaves little room for further added tests.
 - The Liberty models read input checks 22 to 45 ps better at SS than sign-off does, because they
   carry no on-chip variation inside the block (views-compare-2 on final-3, doc/integration.rst).
   The view comparison, the clock arrivals and the chain lengths in the integration notes were not
