@@ -123,7 +123,10 @@ module tcf_builder (
   logic [1:0] command_valid;
   logic [3:0] head_untaken;
   logic [3:0] second_untaken;
-  logic [3:0] entry_untaken [0:1];
+  command_t   command_zero;
+  command_t   command_one;
+  logic [3:0] untaken_zero;
+  logic [3:0] untaken_one;
 
   // steps taken by the stream whose header has not entered the align window
   wire  [16:0] flight_entries [0:1];
@@ -138,6 +141,8 @@ module tcf_builder (
   logic [3:0]  head_flight;
   logic [3:0]  second_flight;
   logic [1:0]  flight_valid;
+  flight_t     flight_zero;
+  flight_t     flight_one;
 
   // selected profile views
   header_entry_t head_selected;
@@ -540,6 +545,8 @@ module tcf_builder (
   // a line reset undoes every step whose header has not entered the align window: its header
   // entry and words return, and only a frame with a step past that point is dropped
   assign command_second = commands[!command_read_index];
+  assign command_zero = commands[0];
+  assign command_one = commands[1];
   assign command_valid[0] = (command_count == 2'd2) || ((command_count == 2'd1) && !command_read_index);
   assign command_valid[1] = (command_count == 2'd2) || ((command_count == 2'd1) && command_read_index);
   assign flight_valid[0] = (flight_count == 2'd2) || ((flight_count == 2'd1) && !flight_read_index);
@@ -555,10 +562,10 @@ module tcf_builder (
 
       head_flight[q] = (flight_count != 2'd0) && (flight_head.profile == 2'(q));
       second_flight[q] = (flight_count == 2'd2) && (flight_second.profile == 2'(q));
-      entry_untaken[0][q] = command_valid[0] && !commands[0].idle && (commands[0].profile == 2'(q));
-      entry_untaken[1][q] = command_valid[1] && !commands[1].idle && (commands[1].profile == 2'(q));
-      queue_in_flight[q] = (flight_valid[0] && (flight_entries[0][16:15] == 2'(q))) ||
-                           (flight_valid[1] && (flight_entries[1][16:15] == 2'(q)));
+      untaken_zero[q] = command_valid[0] && !command_zero.idle && (command_zero.profile == 2'(q));
+      untaken_one[q] = command_valid[1] && !command_one.idle && (command_one.profile == 2'(q));
+      queue_in_flight[q] = (flight_valid[0] && (flight_zero.profile == 2'(q))) ||
+                           (flight_valid[1] && (flight_one.profile == 2'(q)));
       queue_held[q] = stage2_valid && stage2_frame_header && stage1_valid && stage1_step && (stage1_profile == 2'(q));
 
       // position before the first step whose header has not entered the align window
@@ -586,7 +593,7 @@ module tcf_builder (
 
       discard_now[q] = line_reset && sent_begun[q];
       discard_words[10 * q +: 10] = 10'((11'(sent_bytes[q][11:2]) + 11'(sent_bytes[q][1:0] != 2'd0) + 11'(sent_half[q]) + 11'd1) >> 1);
-      untaken_words[8 * q +: 8] = (entry_untaken[0][q] ? commands[0].words : 8'd0) + (entry_untaken[1][q] ? commands[1].words : 8'd0);
+      untaken_words[8 * q +: 8] = (untaken_zero[q] ? command_zero.words : 8'd0) + (untaken_one[q] ? command_one.words : 8'd0);
       header_release[q] = header_accepted && flight_head.last && (flight_head.profile == 2'(q));
     end
   end
@@ -655,10 +662,15 @@ module tcf_builder (
   // steps in flight. each entry has a local clock gate opened only for the write to it
   assign flight_push = command_read && !line_reset && !command_head.idle;
   assign header_accepted = advance && stage2_valid && stage2_frame_header && !line_reset;
-  assign flight_next = '{profile: command_head.profile, last: command_head.last, begun: command_head.begun,
-                         half: command_head.half, remaining: command_head.remaining};
+  assign flight_next.profile = command_head.profile;
+  assign flight_next.last = command_head.last;
+  assign flight_next.begun = command_head.begun;
+  assign flight_next.half = command_head.half;
+  assign flight_next.remaining = command_head.remaining;
   assign flight_head = flight_entries[flight_read_index];
   assign flight_second = flight_entries[!flight_read_index];
+  assign flight_zero = flight_entries[0];
+  assign flight_one = flight_entries[1];
 
   for (genvar e = 0; e < 2; e++) begin : g_flight
     logic        entry_clk;
