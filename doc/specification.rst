@@ -1184,7 +1184,7 @@ RTL freeze
 
 The RTL was frozen at commit 66b6a46 for the routed layout of final-1. A later change to the RTL
 needs a reason from a report, a review finding or a failing test, and is recorded in Reghin-TCF
-design review. Eleven commits have changed it since.
+design review. Twelve commits have changed it since.
 
 .. list-table::
    :header-rows: 1
@@ -1241,6 +1241,10 @@ design review. Eleven commits have changed it since.
        apart from its enable (DR-43)
      - The placed layout of the mend missed core_clk setup by 141 ps on ideal clocks, 78 ps of it
        on the rewind paths into the queue level and pointers
+   * - a6b85eb
+     - The step record's next value and the entries' fields are read through named views, with no
+       change of logic
+     - Icarus Verilog could not compile 296794c, so the four-state check failed
 
 Requirements
 ============

@@ -43,7 +43,9 @@ status and four-state checks and the sign-off run were made again.
 release v1.4, which mends the SDUs that a line reset lost beyond the specified bound (design review
 DR-43, runs/verify-7.rst). Their layout run, final-8, reached a routed layout with no route marker.
 Its ECO stage repaired hold but left 87 route markers after a pin without access point, and the run
-was stopped while the gate ECO routed them again (runs/closure-7.rst). It has no sign-off result. `make signoff` at the
+was stopped while the gate ECO routed them again (runs/closure-7.rst). It has no sign-off result.
+Its RTL is that of 296794c. a6b85eb then rewrote the builder's new fields as named views, with no change
+of logic, because Icarus Verilog could not compile them for the four-state check. `make signoff` at the
 head runs it again from the start. Release v1.3's layout is built from 71927a1 as below.
 
 Every figure below comes from final-7 and its sign-off run signoff-14, unless the row names
@@ -144,8 +146,8 @@ The RTL was frozen at commit 66b6a46 and changed at 3a4de35, for the counter rea
 the four port line-reset registers, for release v1.2 at c14d47e and b15109c, for the local clock
 gates of the header stores and the line FIFO storage (design review DR-25 to DR-37), and for
 release v1.3 at 19559c8, dec5ca2, 0ed28d9, 58f40bb, 03a95dd and cb17ec4, for five faults of
-release v1.2 (design review DR-38 to DR-42), and for release v1.4 at 041e31a, e783da1 and 296794c,
-for the SDUs that a line reset lost beyond the specified bound (DR-43). The specification's freeze
+release v1.2 (design review DR-38 to DR-42), and for release v1.4 at 041e31a, e783da1, 296794c
+and a6b85eb, for the SDUs that a line reset lost beyond the specified bound (DR-43). The specification's freeze
 section lists each change with its reason.
 
 Closed:
