@@ -147,8 +147,8 @@ the four port line-reset registers, for release v1.2 at c14d47e and b15109c, for
 gates of the header stores and the line FIFO storage (design review DR-25 to DR-37), and for
 release v1.3 at 19559c8, dec5ca2, 0ed28d9, 58f40bb, 03a95dd and cb17ec4, for five faults of
 release v1.2 (design review DR-38 to DR-42), and for release v1.4 at 041e31a, e783da1, 296794c
-and a6b85eb, for the SDUs that a line reset lost beyond the specified bound (DR-43). The specification's freeze
-section lists each change with its reason.
+and a6b85eb, for the SDUs that a line reset lost beyond the specified bound (DR-43). The
+specification's freeze section lists each change with its reason.
 
 Closed:
 - Specification, interface document, integration notes, design review and verification plan
