@@ -94,3 +94,4 @@ ci-8,873fde7,CI from a clean clone of 71927a1 through global placement,,156.0 x 
 verify-7,296794c,line_reset_decided on the RTL of release v1.3 and 041e31a and on the mended RTL; function checks,,,,,,,,,,release v1.3 RTL fails 14 errors a seed (SDUs 1 and 2 lost); 041e31a fails 4 (steps in flight); mended RTL passes seeds 1 to 30; coverage 99.36% and 98.48%; mutants 29 of 30 and 18 of 20 with the test of b86c832 (survivors 27 92 106) (runs/verify-7.rst)
 place-5,296794c,make placed-timing on 3_place of final-8,66783,156.0 x 179.0,56,-166.6,-7.96,,,,15527,worst 40 paths from the core reset synchronizer through eight BUFx2 placement buffers; the start at e783da1 read -141.0 ps (codeword counter carry chain and rewind paths)
 final-8,296794c,make gate-eco views from a clean clone of cb4fcc8 stopped in the gate ECO,66783,156.0 x 179.0,58,+5.5,,-14.2,none,0,16260,tree 184 local gates to 261 and 4139 hold buffers; global route without overflow after 30 extra iterations and one trunk net's rule taken off; 0 markers after 8 passes in 48 min; ECO stage hold +5.2 ps then DRT-1231 and a full reroute that left 87 markers; gate ECO plan 47.6 ps at TT with no gate change; stopped while the gate ECO routed the markers again (runs/closure-7.rst)
+ci-9,a6b85eb,CI from a clean clone of bba0eaf through global placement,,156.0 x 179.0,,,,,,,,bash .ci/run under env -i with only PATH and an empty HOME on a machine of 15 cores with nothing else running: 6 passed and 0 failed in 1010 s (function 316 s; unit 22 s; four-state 1 s; placement 857 s; checks 108 s); the first attempt at 4ba0749 failed the four-state check (Icarus could not compile the builder)

@@ -88,7 +88,7 @@ run.
 | cell area | none | 10,137 um2 (release v1.2: 10,199.8 um2) | signoff-14 |
 | scan chains shifted | 16 | 16 of 16 on the released netlist, in Icarus Verilog | tests/scan, make signoff of final-7 |
 | hand-off views | load in a fresh timer | 7 of 7 load checks pass | make signoff of final-7 |
-| CI time | about 20 minutes | 8 min 47 s from a clean clone of 71927a1 on an idle machine of 15 cores, 6 parts passed (ci-7 at 30cda86: 8 min 29 s) | ci-8 |
+| CI time | about 20 minutes | 16 min 50 s from a clean clone of bba0eaf (release v1.4's RTL) on a machine of 15 cores, 6 parts passed (ci-8 at 71927a1: 8 min 47 s) | ci-9 |
 
 Clock figures rest on the SRAMs' typical-only timing views, so they are estimates. The trunk
 report is the project's own script (scripts/trunk_report.tcl), run with `make trunk-report`, and
