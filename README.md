@@ -242,9 +242,9 @@ Open:
   carry no on-chip variation inside the block (views-compare-2 on final-3, doc/integration.rst).
   The view comparison, the clock arrivals and the chain lengths in the integration notes were not
   made again for final-6 or final-7.
-- CI took 8 min 47 s on an idle machine (ci-8), but that machine is several times faster than the
-  one of ci-4 and ci-5. On a machine like that one CI would take about 18 to 22 minutes, around the
-  20-minute aim (runs/ci-7.rst, runs/ci-8.rst).
+- CI took 16 min 50 s on release v1.4's RTL (ci-9), against 8 min 47 s on release v1.3's (ci-8)
+  on a machine of the same size, most of the rise in its placement part (857 s against 441 s). The
+  cause was not read. On a machine like that of ci-4 and ci-5 it would exceed the 20-minute aim.
 
 This block is a single level, so flat timing across a hierarchy does not apply.
 
