@@ -21,7 +21,7 @@ Synthesis, floorplan and placement
 
 61,341 cells and 13,275 um2 at synthesis (final-6: 61,425 and 13,339 um2), 14,786 um2 at 53% after
 placement. ``make placed-timing`` on the placed database read -66.4 ps of core_clk setup slack on
-ideal clocks (place-4, the RTL of release 1.2 placed on the same machine: -33.6 ps). The worst paths
+ideal clocks (place-9, the RTL of release 1.2 placed on the same machine: -33.6 ps). The worst paths
 ran from the core reset synchronizer through a chain of eight BUFx2 placement buffers to the
 counters' synchronous resets. The tree stage's repair met them.
 

@@ -25,7 +25,7 @@ Synthesis, floorplan and placement
 ----------------------------------
 
 66,783 cells and 13,945 um2 at synthesis (final-7: 61,341 and 13,275 um2), 15,527 um2 at 56% after
-placement (final-7: 14,786 um2 at 53%). ``make placed-timing`` on the placed database (run place-5)
+placement (final-7: 14,786 um2 at 53%). ``make placed-timing`` on the placed database (run place-8)
 read -166.6 ps of core_clk setup slack on ideal clocks, TNS -7.96 ns. All of the 40 worst paths
 run from the core reset synchronizer through a chain of eight BUFx2 placement buffers, the class
 that final-7's tree stage met from -66.4 ps:

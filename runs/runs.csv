@@ -77,7 +77,7 @@ eco-14,b15109c,ECO on final-6 at b898000 (copy of the build),,156.0 x 179.0,,+30
 eco-15,b15109c,ECO on final-6 at 67d3304 (copy of the build),,156.0 x 179.0,,+30.3,,+5.0,0,98,,retry after DRT-1231 on guides of a whole global route: 247 116 110 then 98; stopped during the rip-up
 eco-16,b15109c,ECO and gate ECO on final-6 at 2911ef6 (copy of the build),,156.0 x 179.0,,+31.1,,+5.4,0,0,,ECO stage as final-6 with its 98 markers counted in eco_route_markers.txt; gate ECO plan as gate-eco-2 and its router ended with none (63 43 40 2 0); views and sign-off not run
 verify-6,873fde7,added tests on release 1.2 RTL and the mended RTL; function checks on 63a9bfa,,,,,,,,,,each of the six added tests fails on release 1.2 RTL and passes on the mended RTL; bench 18 of 18; coverage 99.3% and 98.4%; mutants 30 of 30 and 18 of 20 with survivors 92 105 (runs/verify-6.rst)
-place-4,b15109c,synthesis and placement at 81f4735 with NUM_CORES 4 and make placed-timing,,156.0 x 179.0,,-33.6,-0.37,,,,,the RTL of release 1.2 on the new machine before the mended RTL: placement in about 20 minutes; core_clk -33.6 ps on ideal clocks at a builder frame_units register
+place-9,b15109c,synthesis and placement at 81f4735 with NUM_CORES 4 and make placed-timing,,156.0 x 179.0,,-33.6,-0.37,,,,,the RTL of release 1.2 on the new machine before the mended RTL: placement in about 20 minutes; core_clk -33.6 ps on ideal clocks at a builder frame_units register
 final-7-place,873fde7,synthesis and placement,61341,156.0 x 179.0,53,-66.4,-1.31,,,,14786,release run final-7 in a clean clone of 873fde7 with NUM_CORES 12: synthesis 13275 um2; make placed-timing on ideal clocks -66.4 ps from the core reset synchronizer through eight BUFx2 placement buffers to counter resets
 final-7-cts,873fde7,tree stage,,156.0 x 179.0,,+45.0,,+10.0,,,,local gates to 40 ps at SS on the estimate in three rounds: worst 86.4 to 40.4 ps; 176 gates became 286 (110 split); 4400 hold buffers
 final-7-grt,873fde7,global route,,156.0 x 179.0,56,+45.0,,+10.0,0,,15512,no overflow; 247 hold buffers
@@ -92,6 +92,6 @@ signoff-15,873fde7,sign-off step of make signoff on gate-eco-3 at 71927a1,61317,
 signoff-16,873fde7,signoff run --release on gate-eco-3 at 71927a1,61317,156.0 x 179.0,,+30.0,,+5.0,,,10137,SIGNOFF PASS with 29 passed under the release bars in 23 min 49 s at -j 6 beside signoff-15
 ci-8,873fde7,CI from a clean clone of 71927a1 through global placement,,156.0 x 179.0,,,,,,,,bash .ci/run under env -i with only PATH and an empty HOME on an idle machine of 15 cores: 6 passed and 0 failed in 527 s (function 176 s; placement 441 s; checks 44 s; early 86 s) (runs/ci-8.rst)
 verify-7,296794c,line_reset_decided on the RTL of release v1.3 and 041e31a and on the mended RTL; function checks,,,,,,,,,,release v1.3 RTL fails 14 errors a seed (SDUs 1 and 2 lost); 041e31a fails 4 (steps in flight); mended RTL passes seeds 1 to 30; coverage 99.36% and 98.48%; mutants 29 of 30 and 18 of 20 with the test of b86c832 (survivors 27 92 106) (runs/verify-7.rst)
-place-5,296794c,make placed-timing on 3_place of final-8,66783,156.0 x 179.0,56,-166.6,-7.96,,,,15527,worst 40 paths from the core reset synchronizer through eight BUFx2 placement buffers; the start at e783da1 read -141.0 ps (codeword counter carry chain and rewind paths)
+place-8,296794c,make placed-timing on 3_place of final-8,66783,156.0 x 179.0,56,-166.6,-7.96,,,,15527,worst 40 paths from the core reset synchronizer through eight BUFx2 placement buffers; the start at e783da1 read -141.0 ps (codeword counter carry chain and rewind paths)
 final-8,296794c,make gate-eco views from a clean clone of cb4fcc8 stopped in the gate ECO,66783,156.0 x 179.0,58,+5.5,,-14.2,none,0,16260,tree 184 local gates to 261 and 4139 hold buffers; global route without overflow after 30 extra iterations and one trunk net's rule taken off; 0 markers after 8 passes in 48 min; ECO stage hold +5.2 ps then DRT-1231 and a full reroute that left 87 markers; gate ECO plan 47.6 ps at TT with no gate change; stopped while the gate ECO routed the markers again (runs/closure-7.rst)
 ci-9,a6b85eb,CI from a clean clone of bba0eaf through global placement,,156.0 x 179.0,,,,,,,,bash .ci/run under env -i with only PATH and an empty HOME on a machine of 15 cores with nothing else running: 6 passed and 0 failed in 1010 s (function 316 s; unit 22 s; four-state 1 s; placement 857 s; checks 108 s); the first attempt at 4ba0749 failed the four-state check (Icarus could not compile the builder)
