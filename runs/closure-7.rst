@@ -78,12 +78,40 @@ against its 50 ps target, so it changed no gate. With 87 markers left by the ECO
 ECO took its path that routes the layout again, for the first time: 2 cells were new or resized
 and 4 nets routed again, and its router was in pin access when the run was stopped.
 
+Completion of final-8
+---------------------
+
+The clone had been removed, but final-8's build folder was kept. In a clean clone of eff3dae whose build
+folder was that of final-8, ``make gate-eco NUM_CORES=3`` found every earlier stage's inputs
+unchanged and ran the gate ECO again from its start (run gate-eco-4), beside final-9. Its plan
+changed no gate (47.6 ps at TT), its repair added 2 hold buffers (hold +4.7 to +5.3 ps, setup
++7.5 ps as read from the ECO stage's database), and its router started from the ECO stage's 87
+markers and left 1 after its first pass and none after its second. The stage took 90 min at three
+threads, 15 min of it in the final report.
+
+Two sign-off runs then read final-8 at three cores each, from the clone at eff3dae, whose RTL is
+a6b85eb and not the RTL of 296794c that final-8 was built from:
+
+* signoff-17 (``--only power,timing``, on the ECO stage's database): power and all timing checks
+  passed, setup +7.5 ps and hold +4.7 ps, 154.43 mW in all.
+* signoff-18 (the whole run on gate-eco-4): 28 checks passed and only the record check failed, since
+  runs/signoff.csv held release v1.3's figures. final-8 differs from them in six figures, among
+  them 66,759 cells at sign-off's synthesis, setup +7.5 ps and logic power 24.733 mW (goal at most
+  25.0 mW, release v1.3 24.154 mW). The equivalence check passed, so the RTL of
+  a6b85eb and final-8's netlist, synthesised from 296794c, are equal. Hold +5.3 ps at FF, clock pin
+  slew 47.6 ps at TT, SS pin slew 0.309 ns, drop 2.46% on VDD and 2.69% on VSS, coverage 99.36%
+  and 98.48%, mutants 29 of 30 and 18 of 20.
+
+``make trunk-report`` on gate-eco-4 (run trunk-7) passed every limit: core_clk insertion 346.0 ps
+against 350 ps, skew 63.7 ps, gate inputs within 5.7 ps, 87.5% of core_clk flops behind the
+regional gates, 261 local gates with 5,304 registers.
+
+final-8 is not a release: ``make signoff`` at the head builds final-9 (runs/closure-8.rst).
+
 What is open
 ------------
 
-* The gate ECO, views, trunk report and sign-off of final-8 did not run to their end, so no figure
-  of the released layout beyond those above exists. Whether the gate ECO's router clears the 87
-  markers is not known.
+* The views of final-8 were not made, and no ``make signoff`` ran on it.
 * The cause of DRT-1231 on pins that no change came near, and of the retry settling with markers,
   is still not found.
 * The trunk net whose rule global route took off, and the 5.5 ps of setup at detailed route, are

@@ -95,3 +95,7 @@ verify-7,296794c,line_reset_decided on the RTL of release v1.3 and 041e31a and o
 place-8,296794c,make placed-timing on 3_place of final-8,66783,156.0 x 179.0,56,-166.6,-7.96,,,,15527,worst 40 paths from the core reset synchronizer through eight BUFx2 placement buffers; the start at e783da1 read -141.0 ps (codeword counter carry chain and rewind paths)
 final-8,296794c,make gate-eco views from a clean clone of cb4fcc8 stopped in the gate ECO,66783,156.0 x 179.0,58,+5.5,,-14.2,none,0,16260,tree 184 local gates to 261 and 4139 hold buffers; global route without overflow after 30 extra iterations and one trunk net's rule taken off; 0 markers after 8 passes in 48 min; ECO stage hold +5.2 ps then DRT-1231 and a full reroute that left 87 markers; gate ECO plan 47.6 ps at TT with no gate change; stopped while the gate ECO routed the markers again (runs/closure-7.rst)
 ci-9,a6b85eb,CI from a clean clone of bba0eaf through global placement,,156.0 x 179.0,,,,,,,,bash .ci/run under env -i with only PATH and an empty HOME on a machine of 15 cores with nothing else running: 6 passed and 0 failed in 1010 s (function 316 s; unit 22 s; four-state 1 s; placement 857 s; checks 108 s); the first attempt at 4ba0749 failed the four-state check (Icarus could not compile the builder)
+gate-eco-4,296794c,gate ECO on final-8's ECO stage (make gate-eco NUM_CORES 3 in a clone of eff3dae on final-8's build folder),,156.0 x 179.0,,+7.5,,+5.3,0,0,,plan at TT 47.6 ps with no gate change; 2 hold buffers; router from the ECO stage's 87 markers to 1 after its first pass and 0 after its second; 90 min at three threads
+signoff-17,296794c,signoff run --only power and timing on final-8's ECO stage at eff3dae,,156.0 x 179.0,,+7.5,,+4.7,,,,SIGNOFF PARTIAL with 9 passed at -j 3 in 59 min; 154.43 mW in all and 129.69 mW in the macros
+signoff-18,296794c,signoff run on gate-eco-4 at eff3dae (RTL of a6b85eb),66759,156.0 x 179.0,,+7.5,,+5.3,,,10886,SIGNOFF FAIL with 28 passed and only record failed (runs/signoff.csv of release v1.3); equivalence passed against the RTL of a6b85eb; logic power 24.733 mW; clock pin slew 47.6 ps at TT; SS slew 0.309 ns; drop 2.46% and 2.69%; mutants 29 of 30 and 18 of 20; 85 min at -j 3
+trunk-7,296794c,trunk report on gate-eco-4,,156.0 x 179.0,,,,,,,,346.0 ps insertion and 63.7 ps skew; gate input spread 5.7 ps; 87.5% behind regional gates; line_clk 150.1 and 17.9 ps; shift-mode means 4.1 ps apart and 63.7 ps skew; 261 local gates with 5304 registers
