@@ -724,7 +724,7 @@ runs before it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 16 15 15 15 15
+   :widths: 22 14 13 13 13 13 12
 
    * - Figure
      - final-1
@@ -732,7 +732,9 @@ runs before it.
      - final-3
      - final-6
      - final-7
+     - final-9
    * - Global route overflow
+     - none
      - none
      - none
      - none
@@ -744,48 +746,56 @@ runs before it.
      - 327, 316, 288, 295
      - not read
      - not read
+     - not read
    * - Detailed route markers
      - 27, all Rect Only on M5 of the trunk nets
      - none, after seven passes
      - none, after eight passes
      - none, after seven passes; the ECO stage left 98, which the gate ECO's router cleared
      - none, after seven passes and after the ECO stage
+     - none, after eight passes, after the ECO stage and after the gate ECO
    * - core_clk worst setup slack
      - -170.5 ps, 16 endpoints, TNS -1.33 ns
      - +40.2 ps
      - +35.3 ps
      - +31.1 ps
      - +30.0 ps
+     - +27.0 ps
    * - Worst hold slack, before the ECO stage
      - -5.1 ps at scan_in[9]
      - -7.2 ps at scan_in[13]
      - -5.5 ps at scan_in[13]
      - -11.4 ps at scan_in[12]
      - -0.2 ps
+     - -8.0 ps at scan_in[13]
    * - Hold buffers
      - 13,697
      - 3,840
      - 4,149
      - 4,141
      - 4,650
+     - 4,235
    * - Cell area and utilization
      - 16,941 um2, 61%
      - 16,386 um2, 59%
      - 16,414 um2, 59%
      - 15,574 um2, 56%
      - 15,512 um2, 56%
+     - 16,248 um2, 58%
    * - SLVT share of cells, at most 35%
      - 6.5%
      - 7.7%, 6,049 of 78,585 (eco-9)
      - 7.7%, 6,102 of 78,910 (eco-10)
      - 7.1%, 4,931 of 69,019 (gate-eco-2)
      - 8.7%, 6,014 of 69,276 (gate-eco-3)
+     - 8.2%, 6,163 of 75,332 (gate-eco-5)
    * - Core height over width, 1.0 to 1.3
      - 1.148
      - 1.148 (eco-9)
      - 1.148 (eco-10), die 1.146
      - 1.148 (gate-eco-2), die 1.146
      - 1.148 (gate-eco-3), die 1.146
+     - 1.148 (gate-eco-5), die 1.146
 
 The counters' read copies (`RTL freeze`_) and a placement hook that takes each port's register
 logic with its registers removed final-1's setup miss. The trunk's non-default rule now gives M6

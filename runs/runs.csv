@@ -99,3 +99,10 @@ gate-eco-4,296794c,gate ECO on final-8's ECO stage (make gate-eco NUM_CORES 3 in
 signoff-17,296794c,signoff run --only power and timing on final-8's ECO stage at eff3dae,,156.0 x 179.0,,+7.5,,+4.7,,,,SIGNOFF PARTIAL with 9 passed at -j 3 in 59 min; 154.43 mW in all and 129.69 mW in the macros
 signoff-18,296794c,signoff run on gate-eco-4 at eff3dae (RTL of a6b85eb),66759,156.0 x 179.0,,+7.5,,+5.3,,,10886,SIGNOFF FAIL with 28 passed and only record failed (runs/signoff.csv of release v1.3); equivalence passed against the RTL of a6b85eb; logic power 24.733 mW; clock pin slew 47.6 ps at TT; SS slew 0.309 ns; drop 2.46% and 2.69%; mutants 29 of 30 and 18 of 20; 85 min at -j 3
 trunk-7,296794c,trunk report on gate-eco-4,,156.0 x 179.0,,,,,,,,346.0 ps insertion and 63.7 ps skew; gate input spread 5.7 ps; 87.5% behind regional gates; line_clk 150.1 and 17.9 ps; shift-mode means 4.1 ps apart and 63.7 ps skew; 261 local gates with 5304 registers
+final-9-place,a6b85eb,synthesis and placement of release v1.4 (make gate-eco views in a clean clone of 442f914 with NUM_CORES 12),67328,156.0 x 179.0,56,,,,,,15549,synthesis 13992 um2 with 12519 registers and 192 local gates; hook moved 1614 port cells and 6952 cone cells (farthest 89.3 um on port 0); 26 min
+final-9-cts,a6b85eb,tree stage,,156.0 x 179.0,,+45.2,,+10.0,,,,local gates to 40 ps at SS on the estimate in three rounds: worst 82.4 to 40.1 ps; 184 gates to 258 (74 split); 3958 hold buffers; 27 min
+final-9-grt,a6b85eb,global route,,156.0 x 179.0,58,+45.0,,+10.0,0,,16248,no overflow after 6 extra iterations with every trunk net on its rule; 272 hold buffers; 37 min
+drt-8,a6b85eb,detailed route,,156.0 x 179.0,58,,,,0,0,,final-9: no marker after eight passes in 51 min (28449 4847 3441 175 12 2 2 0 violations by pass)
+eco-18,a6b85eb,ECO on final-9,,156.0 x 179.0,,+27.0,0.00,+6.8,0,0,,hold -8.0 to +6.8 ps with 5 hold buffers; 6 repair buffers; 3 reg_clk shift delay buffers resized; 14 new or resized cells and 26 nets; no DRT-1231; router 192 7 2 0; eco_route_markers.txt 0
+gate-eco-5,a6b85eb,gate ECO on eco-18,,156.0 x 179.0,,+27.0,,+6.6,0,0,,plan at TT: worst 50.2 ps against 50 ps; one gate split; 4 nets routed again; router 42 16 0; the released layout of release v1.4
+trunk-8,a6b85eb,trunk report on gate-eco-5,,156.0 x 179.0,,,,,,,,339.3 ps insertion and 60.3 ps skew; gate input spread 5.5 ps; 87.5% behind regional gates; 259 local gates with 5304 registers; line_clk 150.4 and 18.0 ps; shift-mode means 3.7 ps apart and 60.3 ps skew (runs/trunk_report.txt)
