@@ -5,17 +5,17 @@ Reghin-TCF integration notes
 ``reghin_tcf`` is a hard block of the line-card chip. It frames four 50G-PON downstream ports
 between the queue manager on its west edge and the four encoders on its east edge, and carries the
 upstream receiver's 272-bit bus from its south edge to its north edge. Its ports and registers are
-given in Reghin-TCF interface, and its behaviour in Reghin-TCF specification. Release v1.3 is
-signed off. The RTL described in those documents is that of release v1.4, whose line reset keeps
-every SDU that had not reached the alignment window (Reghin-TCF specification, Resets), and which
-has no signed-off layout yet. The open items stand in the README, and every figure below names the
-run that made it.
+given in Reghin-TCF interface, and its behaviour in Reghin-TCF specification. Release v1.4 is
+signed off. Its line reset keeps every SDU that had not reached the alignment window (Reghin-TCF
+specification, Resets). The open items stand in the README, and every figure below names the run
+that made it.
 
-The released layout is the gate ECO's database of run final-7 (release v1.3), whose ``make signoff``
-made and load-checked its views. The power figures below are final-7's. The port slack comparison,
-the clock arrivals, the clock tree figures and the scan chain lengths below are those of run final-3
-(release v1.1, views-2), since they were not made again for final-6 or final-7; final-7's own trunk
-report is in the README. Figures of the earlier layouts of final-1 and final-2 are named as such.
+The released layout is the gate ECO's database of run final-9 (release v1.4), whose ``make
+gate-eco views`` made and load-checked its views. The power figures below are final-9's. The port
+slack comparison, the clock arrivals, the clock tree figures and the scan chain lengths below are
+those of run final-3 (release v1.1, views-2), since they were not made again for final-6, final-7 or
+final-9; final-9's own trunk report is in the README. Figures of the earlier layouts of final-1 and
+final-2 are named as such.
 
 Views
 =====
@@ -559,58 +559,58 @@ Pins
 Power
 =====
 
-The figures below are those of the released layout (release v1.3) at TT, with the TT parasitics
+The figures below are those of the released layout (release v1.4) at TT, with the TT parasitics
 and the activity of the testbench's workload run (test=workload), in which all four ports carry
-traffic for 17.83 us. Sign-off computed the power of every instance (signoff-13, the sign-off step
-of ``make signoff`` on final-7), and run power-3 (``make power-report``) grouped it. The activity
+traffic for 17.83 us. Sign-off computed the power of every instance (signoff-19, ``signoff run
+--record`` on final-9), and run power-4 (``make power-report``) grouped it. The activity
 comes from a simulation without cell delays, so glitch power is left out. In this run the builder
-regions were open 72 to 93% of the time and the ingress regions 53 to 60%, so a port with less
-traffic draws less clock power. The header store entries and line FIFO slot halves have local
-clock gates that open only when they are written.
+regions were open 72 to 93% of the time and the ingress regions 55 to 61%, so a port with less
+traffic draws less clock power. The header store entries, line FIFO slot halves and the builders'
+step records have local clock gates that open only when they are written.
 
-.. list-table:: Power of release v1.3, workload run, TT
+.. list-table:: Power of release v1.4, workload run, TT
    :header-rows: 1
    :widths: 46 18 18 18
 
    * - Part
      - mW
      - Share of logic
-     - Release v1.2, mW
+     - Release v1.3, mW
    * - Clock trunk, multiplexers, regional and local gates, tree buffers
-     - 9.62
+     - 9.90
      - 40%
-     - 9.97
+     - 9.62
    * - Registers
-     - 9.48
+     - 9.77
      - 39%
-     - 9.66
+     - 9.48
    * - Combinational logic
-     - 1.61
+     - 1.65
      - 7%
-     - 1.56
+     - 1.61
    * - Hold, repair and port buffers
      - 3.44
      - 14%
-     - 3.27
+     - 3.44
    * - Logic
-     - 24.15
+     - 24.77
      - 100%
-     - 24.46
+     - 24.15
    * - Macros, at the specification's figures (16 x 2.0 mW and 8 x 0.3 mW)
      - 34.40
      -
      - 34.40
    * - Block, for the chip's power budget
-     - 58.55
+     - 59.17
      -
-     - 58.86
+     - 58.55
 
-The chip's budget and grid should carry 58.6 mW for the block (84 mA at 0.7 V), the logic's
-24.2 mW with each SRAM at the specification's figure. Sign-off counts more. It adds the
-specification's figures to the power that the kit's SRAM models give themselves, 4.1 to 4.7 mW for
-each 128x64 and 3.2 mW for each 64x28 (94.0 mW in all in final-7), so the macros count 128.4 of its
-152.5 mW. Sign-off's static drop analysis of the released layout (2.47% on VDD and 2.70% on VSS,
-signoff-13) carries those 152.5 mW, so it is conservative by the models' 94.0 mW. The SRAM models are typical
+The chip's budget and grid should carry 59.2 mW for the block (85 mA at 0.7 V), the logic's
+24.8 mW with each SRAM at the specification's figure. Sign-off counts more. It adds the
+specification's figures to the power that the kit's SRAM models give themselves, 4.0 to 4.6 mW for
+each 128x64 and 3.2 mW for each 64x28 (95.3 mW in all in final-9), so the macros count 129.7 of its
+154.5 mW. Sign-off's static drop analysis of the released layout (2.47% on VDD and 2.69% on VSS,
+signoff-19) carries those 154.5 mW, so it is conservative by the models' 95.3 mW. The SRAM models are typical
 only, so every macro figure is an estimate.
 
 Supplies

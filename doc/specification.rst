@@ -713,9 +713,10 @@ within 4 um of their stripes. The farthest move was 88.7 um, on port 0.
 Results of routing
 ------------------
 
-Run final-7 is the release run of release v1.3: ``make signoff`` from a clean checkout of commit
-873fde7, with the RTL mended after release v1.2 (`RTL freeze`_). Its gate ECO's database is release
-v1.3, and the README gives its sign-off result. Run final-6 (commit 1c09ce8, RTL of b15109c with the
+Run final-9 is the release run of release v1.4: ``make gate-eco views`` from a clean checkout of
+commit 442f914, with the RTL whose line reset keeps the decided SDUs (`RTL freeze`_). Its gate ECO's
+database is release v1.4, and the README gives its sign-off result. Run final-7 (commit 873fde7)
+was the release run of release v1.3. Run final-6 (commit 1c09ce8, RTL of b15109c with the
 local clock gates) was the release run of release v1.2. Run final-3 (RTL of commit 3a4de35, flow of
 commit 184e851) was the release run of release v1.1, whose layout is its ECO stage's database.
 Timing is at SS and FF with the extracted parasitics and the flow's constraints. final-2 (flow of

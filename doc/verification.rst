@@ -533,7 +533,7 @@ On the RTL of release 1.2 the eleven bench runs, the unit bench and the four-sta
 run ci-6. In run verify-5 the flow's synthesis gave 184 clock gates (128, 48 and the 8 regional
 gates) and no memory cell, and sign-off crossings passed on that netlist. Sign-off slack, the
 netlist runs and the scan shift simulation of the layouts with the local gates passed in the
-release runs final-6 and final-7, whose results the README gives.
+release runs final-6, final-7 and final-9, whose results the README gives.
 
 Requirement coverage
 ====================

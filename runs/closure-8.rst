@@ -76,3 +76,30 @@ behind them. line_clk: 150.4 ps insertion and 18.0 ps skew. Shift mode: the thre
 3.7 ps apart, 60.3 ps of skew across the trees. ``scripts/slvt_share.tcl`` read 8.2% SLVT cells
 (6,163 of 75,332, fill, decap and tap cells left out; 8.4% of cell area), core aspect 1.148 and
 die aspect 1.146.
+
+Flow time
+---------
+
+``make gate-eco views`` ended after 284 min with every view's load check passed (7 of 7). As read
+from the times at which the log was looked at, the ECO stage took about 45 min with its final
+report and GDS, the gate ECO about 40 min, and the views about 30 min beside signoff-19.
+
+Sign-off
+--------
+
+signoff-19, ``signoff run signoff/reghin_tcf.toml --record -j 10`` in the same clone at 442f914,
+once the gate ECO had written its database: ``SIGNOFF PASS reghin_tcf``, 28 checks passed, in 35
+min 22 s beside the views. It wrote runs/signoff.csv.
+
+.. code-block:: text
+
+   slack setup/func/SS    +27.0 ps  u_port3.u_builder.queue_alloc[3] to u_port3.g_profile[3].u_queue.alloc_pointer[7]
+   slack hold/func/FF      +6.8 ps  u_port2.u_ingress.queue_data[36] to the queue SRAM's wdata_in[36]
+   clocks slew/func/TT     48.3 ps (at most 60), 0 of 12525 pins over
+   electrical slew/func/SS 0 pins over; worst 0.304 ns (at most 0.32)
+   ir drop                 2.47% on VDD and 2.69% on VSS (at most 3)
+   goals logic_power_mw    24.766 (at most 25)
+   coverage                lines 99.36%, branches 98.48%
+   mutants                 29 of 30 and 18 of 20 caught
+   gatesim                 all twelve runs on the synthesised and the final netlist, four seeds each
+   SIGNOFF PASS reghin_tcf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -106,3 +106,5 @@ drt-8,a6b85eb,detailed route,,156.0 x 179.0,58,,,,0,0,,final-9: no marker after 
 eco-18,a6b85eb,ECO on final-9,,156.0 x 179.0,,+27.0,0.00,+6.8,0,0,,hold -8.0 to +6.8 ps with 5 hold buffers; 6 repair buffers; 3 reg_clk shift delay buffers resized; 14 new or resized cells and 26 nets; no DRT-1231; router 192 7 2 0; eco_route_markers.txt 0
 gate-eco-5,a6b85eb,gate ECO on eco-18,,156.0 x 179.0,,+27.0,,+6.6,0,0,,plan at TT: worst 50.2 ps against 50 ps; one gate split; 4 nets routed again; router 42 16 0; the released layout of release v1.4
 trunk-8,a6b85eb,trunk report on gate-eco-5,,156.0 x 179.0,,,,,,,,339.3 ps insertion and 60.3 ps skew; gate input spread 5.5 ps; 87.5% behind regional gates; 259 local gates with 5304 registers; line_clk 150.4 and 18.0 ps; shift-mode means 3.7 ps apart and 60.3 ps skew (runs/trunk_report.txt)
+signoff-19,a6b85eb,signoff run --record -j 10 on gate-eco-5 at 442f914,67304,156.0 x 179.0,,+27.0,,+6.8,,,10875,SIGNOFF PASS with 28 passed in 35 min 22 s beside the views; logic power 24.766 mW of 154.46 mW; clock pin slew 48.3 ps at TT; SS slew 0.304 ns; drop 2.47% and 2.69%; coverage 99.36% and 98.48%; mutants 29 of 30 and 18 of 20; wrote runs/signoff.csv
+power-4,a6b85eb,make power-report on signoff-19 and gate-eco-5,,156.0 x 179.0,,,,,,,,logic 24.766 mW: clock network 9.899; registers 9.774; combinational 1.649; hold buffers 1.210 (4235 cells); other buffers 2.234 (runs/power-4.rst)
