@@ -844,8 +844,8 @@ The logic's power comes from the workload run. Sign-off adds these figures to th
 kit's SRAM models give themselves (4.1 to 4.7 mW for each 128x64 and 3.2 mW for each 64x28, 95.3 mW
 in all in release v1.1), so in its power and drop analysis the macros count 129.7 of release v1.1's
 160.6 mW. The chip's power budget should take the logic's power with the figures of this table,
-58.6 mW for release v1.3 (24.2 mW of logic and 34.4 mW of macros, of 152.5 mW as sign-off counts
-it; release v1.2: 58.9 mW; release v1.1: 65.3 mW, 30.9 mW of logic), and the drop analysis is conservative by the
+59.2 mW for release v1.4 (24.8 mW of logic and 34.4 mW of macros, of 154.5 mW as sign-off counts
+it; release v1.3: 58.6 mW; release v1.2: 58.9 mW; release v1.1: 65.3 mW, 30.9 mW of logic), and the drop analysis is conservative by the
 models' 95.3 mW. The queue SRAMs draw most of each stripe's current through
 the channels beside them, where the local drop was estimated at 4 to 5 mV of the 21 mV.
 
