@@ -103,3 +103,11 @@ min 22 s beside the views. It wrote runs/signoff.csv.
    mutants                 29 of 30 and 18 of 20 caught
    gatesim                 all twelve runs on the synthesised and the final netlist, four seeds each
    SIGNOFF PASS reghin_tcf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The later commits, which hold only run records, documents and runs/signoff.csv, were pulled into
+the clone, and ``make signoff`` was run there at 0ecec57. Every flow stage and view found its
+inputs unchanged. The trunk report, the scan shift of all 16 chains, the unit bench, the route
+marker, make status and four-state checks passed, and its sign-off step (signoff-20) gave
+``SIGNOFF PASS reghin_tcf`` with 29 checks passed, the record among them. make signoff exited 0
+after 48 min 54 s. signoff-21 (``--release -j 6``, beside it) gave ``SIGNOFF PASS reghin_tcf``
+with 29 checks passed under the release bars.

@@ -108,3 +108,5 @@ gate-eco-5,a6b85eb,gate ECO on eco-18,,156.0 x 179.0,,+27.0,,+6.6,0,0,,plan at T
 trunk-8,a6b85eb,trunk report on gate-eco-5,,156.0 x 179.0,,,,,,,,339.3 ps insertion and 60.3 ps skew; gate input spread 5.5 ps; 87.5% behind regional gates; 259 local gates with 5304 registers; line_clk 150.4 and 18.0 ps; shift-mode means 3.7 ps apart and 60.3 ps skew (runs/trunk_report.txt)
 signoff-19,a6b85eb,signoff run --record -j 10 on gate-eco-5 at 442f914,67304,156.0 x 179.0,,+27.0,,+6.8,,,10875,SIGNOFF PASS with 28 passed in 35 min 22 s beside the views; logic power 24.766 mW of 154.46 mW; clock pin slew 48.3 ps at TT; SS slew 0.304 ns; drop 2.47% and 2.69%; coverage 99.36% and 98.48%; mutants 29 of 30 and 18 of 20; wrote runs/signoff.csv
 power-4,a6b85eb,make power-report on signoff-19 and gate-eco-5,,156.0 x 179.0,,,,,,,,logic 24.766 mW: clock network 9.899; registers 9.774; combinational 1.649; hold buffers 1.210 (4235 cells); other buffers 2.234 (runs/power-4.rst)
+signoff-20,a6b85eb,sign-off step of make signoff on gate-eco-5 at 0ecec57,67304,156.0 x 179.0,,+27.0,,+6.8,,,10875,SIGNOFF PASS with 29 passed (record among them); no flow stage ran again; views trunk report scan shift unit route marker make status and four-state checks passed; make signoff exited 0 after 48 min 54 s
+signoff-21,a6b85eb,signoff run --release -j 6 on gate-eco-5 at 0ecec57 beside signoff-20,67304,156.0 x 179.0,,+27.0,,+6.8,,,10875,SIGNOFF PASS with 29 passed under the release bars in 49 min

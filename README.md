@@ -9,85 +9,75 @@ banks that swap on the 125 us frame strobe. Headers, fragment tails and idle fil
 block is one flat level, `reghin_tcf`, in ASAP7 at 1.125 GHz, with 24 SRAM macros and a core_clk
 trunk that feeds eight regional clock gates.
 
-<img src="runs/block.png" alt="layout of final-7" width="480">
+<img src="runs/block.png" alt="layout of final-9" width="480">
 
-The released layout of run final-7, the gate ECO's database (release v1.3, RTL of 873fde7), drawn
+The released layout of run final-9, the gate ECO's database (release v1.4, RTL of a6b85eb), drawn
 by `scripts/block_image.py`: cells coloured by port and unit, the queue SRAM rows on the left, the
 pass-through column with the core_clk trunk and its eight regional gates in the middle, the map
 SRAMs and the line side on the right.
 
-**Release v1.3 is signed off.** It is the layout of run final-7, built by `make signoff` in a clean
-clone of commit 873fde7 with build/ empty (runs/closure-6.rst). Its RTL mends the five faults of
-release v1.2 that the design review lists as DR-38 to DR-42, and its Makefile stops `make signoff`
-on a trunk report that misses a limit. The later commits were pulled into that clone after its
-flow had ended, and none changes a file that a flow stage reads: they hold the added tests'
-final form, the documents and the run records. `make signoff` was then run again in the same clone
-at 71927a1. Every flow stage and view found its inputs unchanged, so the layout is that of the
-first run, and the views' load checks, the trunk report, the scan shift, unit, route marker, make
-status and four-state checks and the sign-off run were made again.
+**Release v1.4 is signed off.** It is the layout of run final-9, built by `make gate-eco views` in
+a clean clone of commit 442f914 with build/ empty and NUM_CORES 12 (runs/closure-8.rst). Its RTL
+mends the SDUs that a line reset lost beyond the specified bound (design review DR-43,
+runs/verify-7.rst). The later commits were pulled into that clone after its flow had ended, and
+none changes a file that a flow stage reads: they hold the run records, the documents and
+runs/signoff.csv. `make signoff` was then run in the same clone at 0ecec57. Every flow stage and
+view found its inputs unchanged, so the layout is that of the first run, and the views' load
+checks, the trunk report, the scan shift, unit, route marker, make status and four-state checks
+and the sign-off run were made again.
 
-- signoff-13, the sign-off step of the first `make signoff` (at 873fde7): SIGNOFF FAIL, only in
-  the bench, coverage, mutant and gate simulation checks, on the reset_access test of that commit,
-  which still required that no access be acknowledged during a core reset. Every layout, timing,
-  power and clock check passed. make signoff took 129 min 26 s on a machine of 15 cores, with RTL
-  simulations of two or three threads beside it.
-- signoff-14 (`signoff run signoff/reghin_tcf.toml --record`, at 5074fca): `SIGNOFF PASS
-  reghin_tcf`, 28 checks passed, in 15 min 4 s. It wrote runs/signoff.csv, committed as a147e1b.
-- signoff-15, the sign-off step of `make signoff` at 71927a1: `SIGNOFF PASS reghin_tcf`, 29
-  checks passed, its record check among them. make signoff exited 0 after 21 min 15 s, since no
+- signoff-19 (`signoff run signoff/reghin_tcf.toml --record`, at 442f914 with the flow's results
+  of final-9): `SIGNOFF PASS reghin_tcf`, 28 checks passed, in 35 min 22 s at -j 10. It wrote
+  runs/signoff.csv, committed as 0ecec57.
+- signoff-20, the sign-off step of `make signoff` at 0ecec57: `SIGNOFF PASS reghin_tcf`, 29
+  checks passed, its record check among them. make signoff exited 0 after 48 min 54 s, since no
   flow stage ran again.
-- signoff-16 (`signoff run signoff/reghin_tcf.toml --release`, at 71927a1, beside
-  signoff-15): `SIGNOFF PASS reghin_tcf`, 29 checks passed under the release bars.
+- signoff-21 (`signoff run signoff/reghin_tcf.toml --release`, at 0ecec57, beside signoff-20):
+  `SIGNOFF PASS reghin_tcf`, 29 checks passed under the release bars.
 
-**Release v1.4 is not signed off.** The RTL and tests at the head of the branch are those of
-release v1.4, which mends the SDUs that a line reset lost beyond the specified bound (design review
-DR-43, runs/verify-7.rst). Their layout run, final-8, reached a routed layout with no route marker.
-Its ECO stage repaired hold but left 87 route markers after a pin without access point, and the run
-was stopped while the gate ECO routed them again (runs/closure-7.rst). It has no sign-off result.
-Its RTL is that of 296794c. a6b85eb then rewrote the builder's new fields as named views, with no change
-of logic, because Icarus Verilog could not compile them for the four-state check. `make signoff` at the
-head runs it again from the start. Release v1.3's layout is built from 71927a1 as below.
+Release v1.3 (final-7, 71927a1) stays in the releases table below. Its layout was signed off in
+signoff-14 to signoff-16 (runs/closure-6.rst), and its routing figures stand in the final-7 column
+of the specification's Results of routing.
 
-Every figure below comes from final-7 and its sign-off run signoff-14, unless the row names
-another run. The layout checks of signoff-13 gave the same figures. The run table is runs/runs.csv,
-each run has a short record under runs/, runs/closure-6.rst follows final-7 stage by stage,
-runs/verify-6.rst gives the added tests on the RTL of release v1.2 and on the mended RTL,
-runs/power-3.rst splits the power by group, and runs/signoff.csv holds the figures of the sign-off
-run.
+Every figure below comes from final-9 and its sign-off run signoff-19, unless the row names
+another run. The run table is runs/runs.csv, each run has a short record under runs/,
+runs/closure-8.rst follows final-9 stage by stage, runs/verify-7.rst gives the line reset test on
+the RTL of release v1.3 and on the mended RTL, runs/power-4.rst splits the power by group, and
+runs/signoff.csv holds the figures of the sign-off run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack at SS, worst of all clocks, 5% OCV, 27 ps core_clk uncertainty | 0 ps | +30.0 ps, at a port 0 SDU counter (release v1.2: +31.1 ps) | signoff-14 |
-| hold slack, func, SS to FF | 0 ps | +5.0 ps at FF, at a header store entry's scan input (release v1.2: +5.3 ps) | signoff-14 |
-| hold slack, shift | 0 ps | +5.0 ps at FF, the same path (release v1.2: +5.3 ps) | signoff-14 |
-| output setup slack at SS | 0 ps | +129.6 ps, ing1_ready from the core reset synchronizer | signoff-14 |
-| crossings | pass | pass | signoff-14 |
-| clock pin slew at TT, clock checks | at most 60 ps | 44.5 ps, 0 of 12,225 pins over; port skew and trees pass (release v1.2: 47.8 ps) | signoff-14 |
-| pin slew and capacitance at SS, TT and FF | 0.32 ns and 23.04 fF | 0.317 ns and 17.04 fF worst | signoff-14 |
-| structure, LVS, equivalence, bench, coverage, parasitics, gate simulation | pass | pass | signoff-14 |
-| DRC, IR drop, routing, power, mutants | as the specification | pass; DRC on 65 of 323 windows as sign-off draws them, drop 2.47% on VDD and 2.70% on VSS, 152.52 mW | signoff-14 |
-| logic power on the workload run at TT, without the SRAM macros | at most 25.0 mW | 24.15 mW (release v1.2: 24.46 mW); 152.52 mW in all, 128.36 mW of it in the SRAM macros | signoff-14, runs/power-3.rst |
-| block power for the chip's budget, SRAMs at the specification's figures | none | 58.55 mW (release v1.2: 58.86 mW) | runs/power-3.rst |
-| global route overflow | none | none | final-7 |
-| detailed route markers | none | none at detailed route and after the ECO stage | final-7, signoff-14 routing and drc |
-| core_clk insertion delay | at most 350 ps | 336.2 ps worst | trunk report, final-7 |
-| core_clk skew across regions and the pass-through | at most 80 ps | 52.0 ps | trunk report, final-7 |
-| regional gate clock inputs | within 25 ps | 3.0 ps | trunk report, final-7 |
-| line_clk insertion and skew | 350 ps and 80 ps | 154.2 ps and 18.8 ps | trunk report, final-7 |
-| core_clk flops behind regional gates | at least 65% | 87.2%; 5,168 registers also behind 286 local gates | trunk report, final-7 |
-| shift-mode tree means, spread and skew | 30 ps and 100 ps | 2.7 ps and 52.0 ps | trunk report, final-7 |
-| hold buffers | well under final-1's 13,697 | 4,650 (release v1.2: 4,141) | runs/power-3.rst |
+| setup slack at SS, worst of all clocks, 5% OCV, 27 ps core_clk uncertainty | 0 ps | +27.0 ps, from port 3's builder to a queue allocation pointer (release v1.3: +30.0 ps) | signoff-19 |
+| hold slack, func, SS to FF | 0 ps | +6.8 ps at FF, at a queue SRAM's write data input (release v1.3: +5.0 ps) | signoff-19 |
+| hold slack, shift | 0 ps | +6.8 ps at FF, the same path (release v1.3: +5.0 ps) | signoff-19 |
+| output setup slack at SS | 0 ps | +98.0 ps, ing3_ready from the core reset synchronizer (release v1.3: +129.6 ps) | signoff-19 |
+| crossings | pass | pass | signoff-19 |
+| clock pin slew at TT, clock checks | at most 60 ps | 48.3 ps, 0 of 12,525 pins over; port skew and trees pass (release v1.3: 44.5 ps) | signoff-19 |
+| pin slew and capacitance at SS, TT and FF | 0.32 ns and 23.04 fF | 0.304 ns and 11.94 fF worst at SS | signoff-19 |
+| structure, LVS, equivalence, bench, coverage, parasitics, gate simulation | pass | pass | signoff-19 |
+| DRC, IR drop, routing, power, mutants | as the specification | pass; drop 2.47% on VDD and 2.69% on VSS, 154.46 mW | signoff-19 |
+| logic power on the workload run at TT, without the SRAM macros | at most 25.0 mW | 24.77 mW (release v1.3: 24.15 mW); 154.46 mW in all, 129.69 mW of it in the SRAM macros | signoff-19, runs/power-4.rst |
+| block power for the chip's budget, SRAMs at the specification's figures | none | 59.17 mW (release v1.3: 58.55 mW) | runs/power-4.rst |
+| global route overflow | none | none, with every trunk net on its non-default rule | final-9 |
+| detailed route markers | none | none at detailed route, after the ECO stage and after the gate ECO | final-9, signoff-19 routing and drc |
+| core_clk insertion delay | at most 350 ps | 339.3 ps worst (release v1.3: 336.2 ps) | trunk report, trunk-8 |
+| core_clk skew across regions and the pass-through | at most 80 ps | 60.3 ps | trunk report, trunk-8 |
+| regional gate clock inputs | within 25 ps | 5.5 ps | trunk report, trunk-8 |
+| line_clk insertion and skew | 350 ps and 80 ps | 150.4 ps and 18.0 ps | trunk report, trunk-8 |
+| core_clk flops behind regional gates | at least 65% | 87.5%; 5,304 registers also behind 259 local gates | trunk report, trunk-8 |
+| shift-mode tree means, spread and skew | 30 ps and 100 ps | 3.7 ps and 60.3 ps | trunk report, trunk-8 |
+| hold buffers | well under final-1's 13,697 | 4,235 (release v1.3: 4,650) | runs/power-4.rst |
 | outline | die at most 29,400 um2 | 29,356.5 um2, core 155.952 x 179.010 um | flow/floorplan.mk |
-| core aspect, height over width | 1.0 to 1.3 | 1.148 (die 1.146) | final-7, scripts/slvt_share.tcl |
-| utilization | 52% at the start | 53% placed, 56% at global route | final-7 |
-| codeword_line_cycles and ingress_burst_cycles | at most 228 and 64 | 228 and 64 | signoff-14 |
-| RTL coverage, lines and branches | 90% | 99.3% and 98.4% (727 of 732 lines, 312 of 317 branches) | signoff-14 |
-| mutants caught, all and control | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (survivors 92 and 105) | signoff-14 |
-| SLVT share of cells | at most 35% | 8.7%, 6,014 of 69,276 cells, fill, decap and tap cells not counted (8.9% of cell area; release v1.2: 7.1%) | final-7, scripts/slvt_share.tcl |
-| logic cells | about 50,000 planned, 100,000 locked ceiling | 61,341 at the flow's synthesis, 61,317 at sign-off's (release v1.2: 61,425 and 61,401) | final-7, signoff-14 |
-| cell area | none | 10,137 um2 (release v1.2: 10,199.8 um2) | signoff-14 |
-| scan chains shifted | 16 | 16 of 16 on the released netlist, in Icarus Verilog | tests/scan, make signoff of final-7 |
-| hand-off views | load in a fresh timer | 7 of 7 load checks pass | make signoff of final-7 |
+| core aspect, height over width | 1.0 to 1.3 | 1.148 (die 1.146) | final-9, scripts/slvt_share.tcl |
+| utilization | 52% at the start | 56% placed, 58% at global route | final-9 |
+| codeword_line_cycles and ingress_burst_cycles | at most 228 and 64 | 228 and 64 | signoff-19 |
+| RTL coverage, lines and branches | 90% | 99.36% and 98.48% (776 of 781 lines, 325 of 330 branches) | signoff-19 |
+| mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 (survivors 27, 92 and 106) | signoff-19 |
+| SLVT share of cells | at most 35% | 8.2%, 6,163 of 75,332 cells, fill, decap and tap cells not counted (8.4% of cell area; release v1.3: 8.7%) | final-9, scripts/slvt_share.tcl |
+| logic cells | about 50,000 planned, 100,000 locked ceiling | 67,328 at the flow's synthesis, 67,304 at sign-off's (release v1.3: 61,341 and 61,317) | final-9, signoff-19 |
+| cell area | none | 10,875 um2 (release v1.3: 10,137 um2) | signoff-19 |
+| scan chains shifted | 16 | 16 of 16 on the released netlist, in Icarus Verilog | tests/scan, make signoff of final-9 |
+| hand-off views | load in a fresh timer | 7 of 7 load checks pass | make gate-eco views of final-9 |
 | CI time | about 20 minutes | 16 min 50 s from a clean clone of bba0eaf (release v1.4's RTL) on a machine of 15 cores, 6 parts passed (ci-8 at 71927a1: 8 min 47 s) | ci-9 |
 
 Clock figures rest on the SRAMs' typical-only timing views, so they are estimates. The trunk
@@ -106,7 +96,7 @@ branch, so a release is identified by this table and not by its tag.
 | v1.1 | 7b36b47 (named as released at 9ac7a42) | final-3, ECO stage eco-10 | SIGNOFF PASS in signoff-3, signoff-4 and signoff-5 (`--release`) | 160.6 mW, 129.7 mW of it in the SRAM macros and 30.9 mW in the logic |
 | v1.2 | 0e9a2bb (the flow ran at 1c09ce8, whose flow inputs are the same) | final-6, ECO stage eco-12, gate ECO gate-eco-2 | SIGNOFF PASS in signoff-10, signoff-11 and signoff-12 (`--release`) | 154.18 mW, 129.72 mW of it in the SRAM macros and 24.46 mW in the logic |
 | v1.3 | 71927a1 (the flow ran at 873fde7, whose flow inputs are the same) | final-7, ECO stage eco-17, gate ECO gate-eco-3 | SIGNOFF PASS in signoff-14, signoff-15 and signoff-16 (`--release`) | 152.52 mW, 128.36 mW of it in the SRAM macros and 24.15 mW in the logic |
-| v1.4 | not released; the flow of final-8 ran at cb4fcc8 (RTL of 296794c) | final-8, stopped in its gate ECO | not signed off; no sign-off run | not measured |
+| v1.4 | 442f914 (make signoff at 0ecec57, whose flow inputs are the same) | final-9, ECO stage eco-18, gate ECO gate-eco-5 | SIGNOFF PASS in signoff-19, signoff-20 and signoff-21 (`--release`) | 154.46 mW, 129.69 mW of it in the SRAM macros and 24.77 mW in the logic |
 
 Release v1.2's first run, final-4 (a821c47 to 3986ba2), was not signed off: its local clock gates
 missed the clock pin slew limit (103.5 ps at TT after the ECO stage, 82.2 ps after a gate ECO on
@@ -115,12 +105,20 @@ SS (runs/closure-3.rst). final-5 sized the gates in the tree stage to 60 ps at S
 placement's estimate and was stopped there, since that target stood for about 57 ps once routed
 (runs/closure-4.rst). final-6 sized and split them to 40 ps at SS in the tree stage (runs/closure-5.rst).
 
-To build release v1.3 again, check out 71927a1 in a clean clone with build/ empty and run `make
-signoff`. Releases v1.2 (0e9a2bb) and v1.1 (7b36b47, or 9ac7a42, which adds only documents and run
+To build release v1.4 again, check out 0ecec57 in a clean clone with build/ empty and run
+`make signoff`; that run was not made from an empty build at that commit, since final-9's flow ran
+at 442f914, whose flow inputs are the same. Release v1.3 (71927a1), v1.2 (0e9a2bb) and v1.1 (7b36b47, or 9ac7a42, which adds only documents and run
 records to it) are built the same way. Their lock checks compare the project with the locked files
 of today, whose testbench has since gained the include of tb/tcf_tb_cases.svh (and whose limits
 have gained the logic power goal since v1.1), so those checks cannot pass on those commits. No
 rebuild of v1.1 or v1.2 was run beyond what is described above.
+
+Release v1.4 mends the loss of decided SDUs at a line reset: the builder undoes every step whose
+header has not entered the alignment window, and each header store releases an entry to the
+ingress only when its frame's last header has entered it (DR-43). On release v1.3's RTL the test
+line_reset_decided lost SDUs 1 and 2 of the reported case and failed 14 times a seed
+(runs/verify-7.rst). The mend adds 300 registers (12,525 against 12,225), 136 of them behind eight new local gates,
+and costs 0.61 mW of logic power on the workload run (24.77 against 24.15 mW, runs/power-4.rst).
 
 Release v1.3 mends five faults of release v1.2's RTL, each shown by a run and each now covered by a
 test of test=added that fails on the RTL of release v1.2 (runs/verify-6.rst): ing_ready fell for
@@ -189,7 +187,12 @@ Closed:
   low by their resets, strobe mask after a line reset and arm clear at the fall of RUNNING, laid
   out once with every target within its limit. The ECO stage left no route marker and the gate
   ECO changed no gate, so the released layout is the ECO stage's.
-- The power reports of releases v1.1 to v1.3 by group (runs/power-1.rst to runs/power-3.rst), and
+- Release v1.4 (final-9): the line reset mend laid out once with every target within its limit.
+  The ECO stage left no route marker and the gate ECO split one local gate, so the released layout
+  is the gate ECO's. final-8, the first layout of the mended RTL, was completed beside it: its gate
+  ECO cleared the 87 markers that its ECO stage had left, and its sign-off run failed only in the
+  record of release v1.3 (runs/closure-7.rst).
+- The power reports of releases v1.1 to v1.4 by group (runs/power-1.rst to runs/power-4.rst), and
   the block's power for the chip's budget in the integration notes.
 - Every recipe of the Makefile runs in bash with pipefail, so a check that is piped into tee, the
   trunk report among them, fails its recipe and `make signoff` (tests/make_status, which failed on
@@ -197,19 +200,16 @@ Closed:
 - The hand-off views, built by `make signoff`, and the integration notes.
 
 Open:
-- Release v1.4 has no signed-off layout. final-8 placed the mended RTL at 56% (66,783 cells at
-  synthesis), met the tree and global route repair margins and routed with no marker, with +5.5
-  ps of setup and -14.2 ps of hold as the ECO stage read it. Its global route took the
-  non-default rule off one trunk net to end without overflow. The ECO stage's router stopped on a
-  pin without access point (DRT-1231) again, and its retry left 87 markers. The run was stopped
-  while the gate ECO's path that routes such markers again ran for the first time
-  (runs/closure-7.rst). The trunk report, the power of about 290 more registers (136
-  of them behind eight new local gates) and every sign-off figure of v1.4 are unknown.
-- signoff/pending holds the block's size (61,341 cells at synthesis of release v1.3, against the
+- The global route of final-8 took the non-default rule off one trunk net and its routed setup
+  was +5.5 ps, while final-9, from a netlist that differs only in Yosys's mapping of the same
+  logic, kept every rule and routed at +27.0 ps. The cause of that spread between two runs of
+  the same flow was not read.
+- signoff/pending holds the block's size (67,328 cells at synthesis of release v1.4, against the
   50,000 of the plan, which the specification corrects).
-- The margins of release v1.3 are thin in three places: the logic power goal is met by 0.85 mW,
-  hold at FF by 5.0 ps (at the ECO stage's margin), and the pin slew limit at SS by 3 ps (0.317
-  ns against 0.32 ns).
+- The margins of release v1.4 are thin in four places: the logic power goal is met by 0.23 mW
+  (24.77 against 25.0 mW), hold at FF by 6.8 ps (at the ECO stage's margin), core_clk insertion by
+  10.7 ps (339.3 against 350 ps), and the pin slew limit at SS by 16 ps (0.304 ns against 0.32
+  ns). A further change that adds registers would likely miss the power goal.
 - A line reset pulse shorter than about one core_clk cycle can reach the core side as a single
   cycle of the port's line reset, which the builder region of a port that is not running misses,
   since its gate opens a cycle after its enable. That port's line FIFO then stays held and the
@@ -225,9 +225,11 @@ Open:
 - The cause of DRT-1231 (no access point), which stopped the ECO stage's router on final-4,
   final-6 and final-8 on pins that no change came near, is not found, nor why the retries settled
   at 98 and 87 markers (runs/closure-5.rst, runs/closure-7.rst). On final-7 the router did not
-  stop. The ECO stage counts the markers it leaves, and the gate ECO routes again any that remain
-  (flow/route_markers.tcl, tests/route_markers). The gate ECO's path for markers with no gate to
-  change first ran on final-8 and was stopped before its router ended.
+  stop, nor on final-9. The ECO stage counts the markers it leaves, and the gate ECO routes again
+  any that remain (flow/route_markers.tcl, tests/route_markers). That path ran to its end once, on
+  final-8 (gate-eco-4), whose router cleared the 87 markers in two passes. On final-8 no cell that
+  the ECO stage added or moved stood within 4 um of the pin that stopped the router (a comparison
+  of the placements before and after it).
 - Three mutants survive the current draw. 92 and 106 are the changes that runs/verify-4.rst
   explains on the RTL of release 1.1, and the trials by hand were not repeated on the current RTL.
   27, a stale step record counted as held in port 3's builder, changes no output by the reasoning
@@ -241,7 +243,7 @@ Open:
 - The Liberty models read input checks 22 to 45 ps better at SS than sign-off does, because they
   carry no on-chip variation inside the block (views-compare-2 on final-3, doc/integration.rst).
   The view comparison, the clock arrivals and the chain lengths in the integration notes were not
-  made again for final-6 or final-7.
+  made again for final-6, final-7 or final-9.
 - CI took 16 min 50 s on release v1.4's RTL (ci-9), against 8 min 47 s on release v1.3's (ci-8)
   on a machine of the same size, most of the rise in its placement part (857 s against 441 s). The
   cause was not read. On a machine like that of ci-4 and ci-5 it would exceed the 20-minute aim.
